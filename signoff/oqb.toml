@@ -29,3 +29,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# variant platform without slvt, built by make platform
+[platform]
+lef = ["build/platform/lef/asap7_tech_1x_201209.lef", "build/platform/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/platform/lef/asap7sc7p5t_28_L_1x_220121a.lef"]
+gds = ["build/platform/gds/asap7sc7p5t_28_R_220121a.gds", "build/platform/gds/asap7sc7p5t_28_L_220121a.gds"]
+
+[[corner]]
+name = "SS"
+lib = ["build/platform/lib/SS/*.lib"]
+
+[[corner]]
+name = "TT"
+lib = ["build/platform/lib/TT/*.lib"]
+
+[[corner]]
+name = "FF"
+lib = ["build/platform/lib/FF/*.lib"]
