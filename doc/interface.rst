@@ -99,13 +99,13 @@ Parameters
      - Value
      - Meaning
    * - ``NUM_BANKS``
-     - 10
+     - 12
      - Banks in the pool, each one 256 x 64 single-port SRAM
    * - Slots per bank
      - 32
      - Whole cells per bank; beat *k* of slot *s* is word {*s*, *k*}
    * - Pool size *P*
-     - 32 x ``NUM_BANKS`` = 320
+     - 32 x ``NUM_BANKS`` = 384
      - Cells the block can hold
    * - Default cap
      - *P*
@@ -177,7 +177,7 @@ The grant rules are:
   requester ahead adds one cycle.
 
 A new write window can overlap at most seven other write windows and two read
-windows, so with ``NUM_BANKS`` at 10 a bank is available in every cycle in
+windows, so with ``NUM_BANKS`` at 12 a bank is available in every cycle in
 which no bank is full. That is certain while fewer than 32 cells are held
 (granted, and neither dropped nor finished at the egress).
 
@@ -370,7 +370,10 @@ synchronizer. Let *a* be the first edge that samples it low and *b* the first
 edge after *a* that samples it high. The block is in reset in cycles *a* + 2 to
 *b* + 12, at least twelve cycles even for a one-cycle pulse.
 
-- Every register takes its reset value at the end of each cycle of reset.
+- Every control register takes its reset value at the end of each cycle of
+  reset. Data registers (row capture, write data, read data, egress FIFO
+  entries and cell links) have no reset and are never read before they are
+  written.
 - In cycle *a* + 2 a grant already in the grant register is still driven, and a
   beat already in the egress stream register is still presented and may be
   taken. Both are low from cycle *a* + 3.
