@@ -166,7 +166,8 @@ The grant rules are:
   every eight cycles, so it streams cells back to back.
 - Inputs are served round-robin. The pointer rests on the input granted last,
   and the next grant goes to the first eligible requester after it in
-  ascending order, wrapping from 15 to 0.
+  ascending order, wrapping from 15 to 0. After reset the pointer rests on
+  input 15, so input 0 comes first.
 - An input is eligible when its count is below its cap and it was not granted
   in the previous seven cycles.
 - A grant needs a bank with a free slot whose write window is clear of other
@@ -219,7 +220,10 @@ The read order is:
 
 - Cells of one input leave in the order in which they were linked.
 - Among inputs with a non-empty queue the next cell is taken round-robin,
-  from the input after the one served last.
+  from the input after the one served last. After reset input 0 comes first.
+- A cell is chosen for reading at most four cells ahead of the cell whose
+  beats are at the egress pins, since the egress FIFO holds three cells and
+  a choice is made only when it has room for one more.
 
 With ``eg_ready`` held high and cells queued, the egress presents a beat in
 every cycle in steady state. This gives 64 bits at 850 MHz, of which 60 bytes

@@ -16,6 +16,7 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.v"]
 
 # rst_n is sampled by a two-flop synchronizer
 [[crossing]]
