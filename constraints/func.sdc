@@ -41,6 +41,8 @@ set_output_delay {*}$outside -max 765 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # rst_n is asynchronous to clk and reaches only the first stage of its
-# synchronizer, so its path is bounded to one period and has no hold check
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+# synchronizer, so it has no hold check. Its bound counts from the input delay,
+# which already holds the 765 ps budget and the mean clock arrival, and leaves
+# one more period for the route to the synchronizer.
+set_max_delay 2352 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
