@@ -5,12 +5,14 @@ Before design work the plan was reviewed against the specification's targets
 by reviewers who had no part in writing it. They worked concrete cases through
 the write and read pipelines, the bank count, reset, the floorplan and the
 timing budgets. Every finding below was confirmed and the Design plan was
-changed to fix it. Each finding is covered by an RTL assertion, a testbench
-run, a model or a layout check, named in the last column.
+changed to fix it. The last column names the assertion, testbench run, model
+or layout check that covers it. Assertions in the RTL are checked in every
+run, and the testbench checks the spacing and latency of every grant and the
+payload of every cell in every run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 24
+   :widths: 5 31 8 28 28
 
    * - No.
      - Failing case
@@ -25,8 +27,9 @@ run, a model or a layout check, named in the last column.
      - Serious
      - Registered eligibility covers grants from *G* - 7 to *G* - 2, and the
        allocation cycle masks the input held in the grant register.
-     - Eight-cycle spacing assertion, ``+test=single_input`` (grants exactly
-       eight cycles apart), ``+test=workload``
+     - Spacing assertion. ``+test=single_input``: 260 grants exactly eight
+       cycles apart, and a request lowered in *G* + 5 and raised in *G* + 6
+       granted in *G* + 9.
    * - R2
      - A read of bank 3 chosen in cycle 100 for cycles 111 to 118 is not seen
        by that cycle's allocation, which grants bank 3 for a write in cycles
@@ -34,9 +37,9 @@ run, a model or a layout check, named in the last column.
      - Serious
      - The read window moves to *C* + 12 to *C* + 19. The egress FIFO holds
        three cells so that the stream still runs at one cell per eight cycles.
-     - Bank exclusivity assertion, pipeline model (``make model``),
-       ``+test=workload``, ``+test=backpressure``, ``+test=random +seed=1``,
-       ``+test=random +seed=2``
+     - Bank exclusivity assertion. Payloads under full-rate reads in
+       ``+test=workload`` and ``+test=bank_reuse``. Pipeline model
+       (``make model``).
    * - R3
      - Bank 3 is written by input 0 in cycles 102 to 109 and granted again to
        input 1 in cycle 108, so a writer select loaded at the grant takes
@@ -44,17 +47,15 @@ run, a model or a layout check, named in the last column.
      - Serious
      - Each bank's writer select and slot load at *G* + 2 with the capture
        register and change only between cells.
-     - ``+test=bank_reuse`` (back-to-back windows on one bank, each payload
-       checked by the scoreboard)
+     - ``+test=bank_reuse`` and ``+test=pool_full``, every payload checked
    * - R4
      - Seven writers and a full-rate reader need all 64 bank-cycles that eight
        banks have in eight cycles, so gaps between windows hold the fill rate
        below seven port rates.
      - Serious
-     - At least nine banks. ``NUM_BANKS`` is 10, pending trial synthesis
-       within 9 to 12.
-     - ``+test=workload`` (fill rate of seven grants in eight cycles
-       while slots are free), ``+test=pool_full``
+     - At least nine banks. Run 001 set ``NUM_BANKS`` to 12.
+     - ``+test=workload``: fill rate 7.00 port rates, checked to be at least
+       7 while half the pool is free, and 51.02 Gb/s at the egress. Run 001.
    * - R5
      - Ingress 2 requests columns 3 and 5, both grant in cycle 100, and
        column 5 captures and sends the cell meant for column 3.
@@ -62,7 +63,8 @@ run, a model or a layout check, named in the last column.
      - An ingress port requests one column at a time. Every cell's
        destination is compared with ``slice_id``, and a mismatch is dropped
        and counted like an unused grant.
-     - ``+test=drops`` (a misaddressed cell and an unused grant)
+     - ``+test=drops``: misaddressed cells, unused grants and misframed cells
+       are counted and never delivered.
    * - R6
      - A one-cycle reset pulse in cycle 101 ends internally in cycle 104, so
        input 3, granted in cycle 100, is granted again in 107 and its new
@@ -71,15 +73,16 @@ run, a model or a layout check, named in the last column.
      - The internal reset is held for at least twelve cycles. A grant already
        in the grant register is driven for that cycle and its beats are
        ignored.
-     - ``+test=reset`` (reset in mid-traffic, a one-cycle pulse in a write
-       window, a request in the first cycle after reset)
+     - ``+test=reset``: reset in mid-traffic, a one-cycle pulse in a write
+       window, a request in *b* + 13 granted in *b* + 16, a grant driven in
+       *a* + 2 whose cell is lost, counters back to zero.
    * - R7
      - Four facing pairs with 15 um channels need 193.8 um, more than the
        190 um core width planned at eight banks.
      - Serious
-     - Two rows of facing pairs from the start, with aligned channels and the
-       crossing traffic on M3, M5 and M7.
-     - Floorplan check in CI (``checks/floorplan_check.py``), the placed
+     - Two rows of facing pairs with aligned channels, the crossing traffic
+       on M3, M5 and M7.
+     - Floorplan check in CI (``checks/floorplan_check.py``) on the placed
        design
    * - R8
      - The SRAM clock advance was charged to the read path, and a 40 ps
@@ -87,9 +90,9 @@ run, a model or a layout check, named in the last column.
        against the SRAM's 50 ps hold.
      - Minor
      - The advance is charged to the write and address paths, and is at least
-       30 ps at FF (about 60 ps at SS). Hold into the SRAMs is judged at FF
-       with the macro's 10% derate.
-     - Skew report of the clock tree run, sign-off hold at FF
+       30 ps at FF. Hold into the SRAMs is judged at FF with the macro's 10%
+       derate.
+     - Clock report (``checks/clock_report.tcl``), sign-off hold at FF
    * - R9
      - Three requests in one cycle give the last a grant after five cycles,
        beyond the four-cycle limit, and the plan did not say which case the
@@ -97,26 +100,35 @@ run, a model or a layout check, named in the last column.
      - Minor
      - The limit binds the uncontended request (three cycles), and each
        eligible requester ahead in round-robin order adds one cycle.
-     - Bench check on all uncontended requests in all runs, longest
-       request-to-grant time in ``+test=workload``, ``+test=contention``
+     - Latency check on every uncontended request. ``+test=contention``:
+       sixteen simultaneous requests granted in round-robin order, and bursts
+       in which each requester ahead adds one cycle. The longest uncontended
+       request to grant in ``+test=workload`` is 3 cycles.
    * - R10
      - Input 2 sets ``cap[2]`` to 0 and can then no longer send the control
        cell that raises it.
      - Minor
      - Caps range from 1 to the pool size, and a value outside is refused
        with status 2.
-     - ``+test=control`` (writes 0)
+     - ``+test=control``: caps of 0, 385 and 4095 return status 2 and leave
+       the cap unchanged.
    * - R11
      - A cap lowered at egress cycle *X* still lets the allocation in cycle
        *X* + 1 use the old cap.
      - Minor
      - The Interface specification states the first allocation that obeys a
        new cap (Counters and caps).
-     - ``+test=control`` (lowers a cap under traffic), cap assertion
+     - ``+test=control``: a cap lowered under traffic, every grant after the
+       reply's beat 0 checked against it. ``+test=pool_full``.
+
+The random runs (``+test=random +seed=1`` and ``+test=random +seed=2``) and
+``+test=backpressure`` cover no single finding. They run every check above
+under random traffic and egress stalls.
 
 The review left some points to the designers because the plan did not fix
-them. Counter widths, wrap behaviour and the header layout are now given in
-the Interface specification. The head-pointer update when a one-cell queue is
-read as a new cell is linked is stated there under Shared resources, and
-the pipeline model includes that case. The strap pitch and width of the power grid are
-set in the grid script and judged by the static IR drop check.
+them. Counter widths, wrap behaviour and the header layout are given in the
+Interface specification. The head-pointer update when a one-cell queue is
+read as a new cell is linked is stated there under Shared resources, and the
+pipeline model includes that case. The power grid's straps are 10.8 um apart
+on M5 and M6 and 21.6 um apart on M7 to M9, and the static IR drop check
+judges them.

@@ -8,6 +8,9 @@ ends. Every instance is placed in R0, so that the row pins keep ascending
 ingress order from the left and the egress pins stay on the bottom edge.
 Ports, cell format and protocol are given in the Interface specification.
 
+The block is 229.23 um wide and 152.82 um tall, with a core of 225.13 um by
+148.50 um. The Design plan (Floorplan) derives both.
+
 Pins
 ----
 
@@ -18,21 +21,25 @@ Pins
    * - Edge
      - Pins
    * - Top
-     - Row groups in ingress-port order, row 0 at the left, each with its
-       ``row_data`` bits and ``row_start``, ``row_end``, ``row_valid`` and
-       ``row_class``. The ``row_req`` and ``row_gnt`` pins sit at the centre
-       of the edge, in row order.
+     - 1,120 pins in sixteen row groups of equal width (14.07 um), in
+       ingress-port order, row 0 at the left. Each group holds its row's
+       ``row_req``, ``row_gnt``, ``row_valid``, ``row_start``, ``row_end``
+       and ``row_class`` pins and then its 64 ``row_data`` bits. The pins
+       alternate between M5 and M7, 0.201 um apart on average.
    * - Bottom
      - ``eg_data``, ``eg_valid``, ``eg_start``, ``eg_end``, ``eg_class`` and
-       ``eg_ready`` at the centre. ``clk``, ``rst_n``, ``slice_id``,
-       ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
-       beside them.
+       ``eg_ready`` at the centre, 0.288 um apart. ``clk``, ``rst_n``,
+       ``slice_id``, ``scan_clk``, ``scan_en`` and ``test_mode`` just left of
+       them. The ``scan_in`` and ``scan_out`` pair of each chain under the
+       middle of one eighth of the width, in chain order from the left.
    * - Left, right
      - None
 
-The exact pin positions are those of the LEF view. Signals inside the block
-use M1 to M7 and its supply mesh uses M8 and M9, so no top-level route can
-cross the block. The supply pins are on M9.
+The request and grant of a row sit in that row's group, next to its data, so
+a row's whole interface is within 14.07 um along the edge. The exact pin
+positions are those of the LEF view. Signals inside the block use M1 to M7
+and its supply mesh uses M8 and M9, so no top-level route can cross the block.
+The supply pins are on M9.
 
 Row buses
 ---------
@@ -76,10 +83,20 @@ and egress port registers. Minimum delays are 0 ps on all ports.
      - out
      - 530 ps output delay
      - 611 ps from the stream flop
+   * - ``slice_id``, ``scan_in``
+     - in
+     - 765 ps input delay
+     - 376 ps
+   * - ``scan_out``
+     - out
+     - 765 ps output delay
+     - 376 ps
 
 The inside figures are the period of 1,176 ps less the outside delay and the
-setup uncertainty of 35 ps. Each input goes straight to a flop and each
-output leaves a flop.
+setup uncertainty of 35 ps. Each input reaches a flop and each output leaves
+one through buffers and inverters alone. ``rst_n`` is asynchronous, so its
+path to the synchronizer is only bounded to two periods (2,352 ps), the
+765 ps input delay included, and has no hold check.
 
 Reset and test mode
 -------------------
@@ -94,9 +111,9 @@ behaviour is given in the Interface specification (Reset).
 In function ``test_mode`` and ``scan_en`` are tied low. For scan shift,
 ``test_mode`` is held high, which selects ``scan_clk`` (100 MHz, asynchronous
 to ``clk``) and bypasses the reset synchronizer so that ``rst_n`` acts
-directly. Each instance has eight chains from ``scan_in[7:0]`` to
-``scan_out[7:0]``, so the sixteen columns give 128 chains. In
-shift mode all ports are timed against ``scan_clk`` with 4 ns of input and
+directly. Each instance has eight chains of 1,611 or 1,612 flops from
+``scan_in[7:0]`` to ``scan_out[7:0]``, so the sixteen columns give 128 chains.
+In shift mode all ports are timed against ``scan_clk`` with 4 ns of input and
 output delay.
 
 Power
@@ -105,9 +122,9 @@ Power
 Static IR drop is shared between the levels, since their drops add. The
 block's share is 2% of the 0.7 V supply per rail (14 mV), measured from its
 M9 supply pins, with each SRAM counted at 2.5 mW. The chip grid must deliver
-the block's pins within the chip's remaining share. The ten SRAMs alone draw
-about 36 mA per instance. The standard-cell share follows from the power of
-the workload run.
+the block's pins within the chip's remaining share. The twelve SRAMs alone
+draw about 43 mA per instance. The standard-cell share follows from the power
+of the workload run.
 
 The block is closed without SLVT cells, in its clock tree and hold repair
 too, and is held to an RVT share of at least 30% of its instances for the
@@ -116,8 +133,7 @@ chip's leakage budget.
 Hand-off views
 --------------
 
-``make handoff`` builds the views into ``build/handoff`` from the routed
-database.
+The views are built from the routed database.
 
 .. list-table::
    :header-rows: 1

@@ -16,10 +16,10 @@ Each bank is one ``fakeram_256x64`` macro of the ASAP7 platform, 16.72 um by
 42 um, with its signal pins on M4 at the left edge, supply stripes on M4 across
 its width, and M1 to M4 obstructed. A bank holds 32 whole cells, so beat *k*
 of the cell in slot *s* is at word {*s*, *k*}. A cell pointer is {bank, slot},
-9 bits at ten banks. The macro has a typical Liberty view only, so its timing
-figures are estimates and are derated by 10%. Its outputs are undefined after
-a cycle in which ``ce_in`` is low, so read data is taken only in the cycle
-after a read.
+9 bits at twelve banks. The macro has a typical Liberty view only, so its
+timing figures are estimates and are derated by 10%. Its outputs are undefined
+after a cycle in which ``ce_in`` is low, so read data is taken only in the
+cycle after a read.
 
 Units
 -----
@@ -34,12 +34,14 @@ Units
    * - Row capture
      - ``oqb_row_capture``
      - A capture register per row bus at the top edge with no logic before
-       it, the framing check (start, end, valid, class) and a per-row beat
-       counter started by the grant
+       it, clocked only in the row's own eight-beat window, the framing check
+       (start, end, valid, class, destination) and a per-row beat counter
+       started by the grant
    * - Write allocator
      - ``oqb_alloc``
      - Request and eligibility registers, the round-robin pick, bank and slot
-       choice, the grant register and a reservation counter per bank
+       choice, the grant register and its copy for the core, and a write and
+       a read reservation counter per bank
    * - Write crossbar
      - ``oqb_xbar``
      - The 16-to-``NUM_BANKS`` select, a one-hot writer select and slot per
@@ -47,8 +49,9 @@ Units
        enable) per bank beside its macro
    * - Queue state
      - ``oqb_queues``
-     - Head, tail and count per input, a link and control flag per cell, and
-       a free bitmap with a registered next-free slot per bank
+     - The pipeline that carries each granted cell to its link, head, tail and
+       length per input, a link and control flag per cell, and a free bitmap
+       with a registered next-free slot per bank
    * - Egress scheduler
      - ``oqb_egress``
      - The round-robin reader, the read address pipeline, a read data register
@@ -56,16 +59,17 @@ Units
        stream register
    * - Configuration
      - ``oqb_config``
-     - Caps and counters (accepted, sent, dropped) per input, command decode
-       from a control cell's beat 0, and the reply beats
+     - Cap and count per input, the accepted, sent and dropped counters,
+       command decode from a control cell's beat 0, and the reply beats
    * - Wrappers
      - ``oqb_sram``, ``oqb_clock_gate``, ``oqb_clock_mux``,
        ``oqb_reset_sync``
      - The SRAM macro, the ``ICGx1`` clock gate with its test enable, the test
        clock select, and the reset synchronizer with its test bypass
 
-The top level ``oqb`` only connects these, and ``oqb_pkg`` holds the
-parameters and the header layout.
+The top level ``oqb`` connects these and registers ``slice_id`` once, so that
+no path of the core starts at the strap pins. ``oqb_pkg`` holds the parameters
+and the header layout.
 
 Write path
 ----------
@@ -90,7 +94,7 @@ Cycles are counted from cycle *G*, in which ``row_gnt[i]`` is high at the pin.
        next-free slot.
    * - *G*
      - The grant register drives ``row_gnt[i]`` for one cycle. The slot leaves
-       the free bitmap.
+       the free bitmap and ``count[i]`` rises at the end of the cycle.
    * - *G* + 1 to *G* + 8
      - The ingress port drives beats 0 to 7 on row *i*
    * - *G* + 2 to *G* + 9
@@ -100,31 +104,55 @@ Cycles are counted from cycle *G*, in which ``row_gnt[i]`` is high at the pin.
      - The bank's write register holds beats 0 to 7. This is the bank's write
        window.
    * - *G* + 11
-     - The cell is linked at the tail of queue *i*, or dropped and its slot
-       returned to the free bitmap
+     - The cell is linked at the tail of queue *i*, or dropped. A dropped
+       cell's slot returns to the free bitmap and ``count[i]`` falls at the end
+       of the cycle.
 
 The allocator is a one-cycle loop. Each cycle's grant and read choice update
 the reservation counters and the round-robin pointer for the next cycle's
-allocation. The free bitmap and the next-free slot of a bank need not be
-recomputed within one cycle, because a bank is granted at most once in eight
-cycles. For a similar reason the eligibility register may use a count that
-lags the grants by a cycle, because an input granted in the last seven cycles
-is not eligible anyway.
+allocation. A bank's busy flag is a register of its own, set from the
+counters a cycle ahead, so that no counter compare lies in the loop. The free
+bitmap and the next-free slot of a bank need not be recomputed within one
+cycle, because a bank is granted at most once in eight cycles. For a similar
+reason the eligibility register may use a count that lags the grants, because
+an input granted in the last seven cycles is not eligible anyway.
 
 Splitting the spacing rule between the eligibility register (cycles *G* - 7 to
-*G* - 2) and the grant register (cycle *G* - 1) is what lets a lone requester
-be granted every eight cycles and never twice in a row. A bank's writer select
+*G* - 2) and the grant register (cycle *G* - 1) lets a lone requester be
+granted every eight cycles and never twice in a row. A bank's writer select
 changes only between cells, so a bank may be granted again for the window that
 starts right after the previous one ends.
+
+The grant register that drives ``row_gnt`` drives nothing else. A duplicate
+register with the same input drives the core (row capture, crossbar, counts
+and the allocator's own state), so the pin register can be placed near its
+pin without a load in the core pulling it away.
 
 Read path and egress
 --------------------
 
-The reader chooses a cell twelve cycles before it reads it. In choice cycle
-*C* it takes the next non-empty queue in round-robin order, takes its head, and
-reserves the head's bank for the read window *C* + 12 to *C* + 19. The head
-then advances through the link lookup in the following cycle, outside the
-choice cycle.
+Cycles are counted from the choice cycle *C*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cycle
+     - Event
+   * - *C*
+     - The reader takes the next non-empty queue in round-robin order and its
+       head, and reserves the head's bank for *C* + 12 to *C* + 19. The
+       queue's length and ``count[i]`` fall at the end of the cycle.
+   * - *C* + 1, *C* + 2
+     - Link lookup of the chosen cell, slot within each bank and then bank.
+       The head pointer takes the link at the end of *C* + 2.
+   * - *C* + 12 to *C* + 19
+     - The bank's port register holds the read of beats 0 to 7. This is the
+       read window. The slot returns to the free bitmap at the end of
+       *C* + 19.
+   * - *C* + 14
+     - Beat 0 is in the read data register and enters the egress FIFO at the
+       end of the cycle. For a control cell this is the execution cycle *E*.
 
 The lookahead of twelve cycles follows from the allocation loop. The latest
 write that cannot see the reservation is allocated in cycle *C*, granted in
@@ -132,17 +160,28 @@ write that cannot see the reservation is allocated in cycle *C*, granted in
 reservation and avoids the bank. Reads therefore never wait, and writes absorb
 all bank conflicts.
 
+The reader's round-robin pick is made from queue lengths registered one cycle
+earlier and is itself registered, so it is ready in the choice cycle. A cell
+linked in cycle *G* + 11 can therefore be chosen in cycle *G* + 14 at the
+earliest. Neither the registered pick nor the head, which moves at *C* + 2,
+can go stale, because choices are at least eight cycles apart.
+
 A choice is made only when the egress FIFO, counting beats of cells already
 chosen, has room for eight more beats. A chosen cell's beat 0 reaches the
-stream register about 15 cycles after its choice (the lookahead, then the read
+stream register no earlier than cycle *C* + 16 (the lookahead, then the read
 data, FIFO and stream registers). A choice in each eight cycles with the
 stream running therefore needs about 15 committed beats plus the 8 of the new
 cell, so the FIFO holds three cells (24 beats).
 
-Data cells leave unchanged. A control cell is decoded from beat 0 as it is
-read, executed by ``oqb_config`` and replaced in the stream by its reply. The
-commands, the reply format and the cycle from which a new cap applies are
-given in the Interface specification (Control cells, Counters and caps).
+Data cells leave unchanged. A control cell is decoded from beat 0 in cycle
+*E*, when beat 0 is in the read data register. The command's target was
+decoded one cycle earlier from the macro output, so that the counters behind
+it see registered selects. A new cap is written at the end of *E*, and the
+reply takes the cell's place in the FIFO, so its beat 0 appears at the pins in
+cycle *E* + 2 at the earliest. The reply's counter beats are registered at the
+end of *E* from the values that stood at its start. The commands, the reply
+format and the cycle from which a new cap applies are given in the Interface
+specification (Control cells, Counters and caps).
 
 Bank capacity
 -------------
@@ -161,9 +200,10 @@ cycle (eight or more requesters) they are at most seven writes, which needs ten
 banks. Both figures assume that the clear bank has a free slot, which is
 certain while fewer than 32 cells are held.
 
-``NUM_BANKS`` is therefore at least nine. Ten is chosen, pending trial
-synthesis, which may set it within 9 to 12 to come nearest the planned 48,000
-cells. The pool then holds 320 cells.
+Trial synthesis at 9 to 12 banks (run 001) put twelve banks nearest the planned
+48,000 cells, at 48,511, so ``NUM_BANKS`` is 12 and the pool holds 384 cells.
+Twelve banks exceed both floors. With seven writers at least four banks are
+clear for each new window, and with a grant in every cycle at least three.
 
 Clocks, reset and modes
 -----------------------
@@ -187,8 +227,9 @@ Clocks, reset and modes
 ``oqb_clock_mux`` at the root of the tree selects ``scan_clk`` while
 ``test_mode`` is high, so the block has one clock domain in each mode. Register
 groups that share a load enable are gated through ``oqb_clock_gate``, which is
-an ``ICGx1`` cell with ``SE`` tied to ``scan_en`` so that gated flops
-shift.
+an ``ICGx1`` cell with ``SE`` tied to ``scan_en`` so that gated flops shift.
+The 80 gates are one per row capture register, write data register, read data
+register, FIFO entry and input's counters.
 
 .. list-table::
    :header-rows: 1
@@ -209,8 +250,16 @@ shift.
 ``rst_n`` passes a two-flop synchronizer in ``oqb_reset_sync``, and a counter
 then holds the internal reset for at least twelve cycles. Twelve cycles cover
 a cell granted just before reset, whose beats end at *G* + 8, before the first
-new grant. All registers reset synchronously, so any flop can be a scan
-flop. SRAM contents are not reset, because the free pool is full after reset.
+new grant. Registers that have a reset take it synchronously, so every flop
+maps to a plain flop with a scan twin. SRAM contents are not reset, because
+the free pool is full after reset.
+
+Registers that hold data or pointers beside a valid bit that is reset have no
+reset of their own: the capture registers, the write data registers, the read
+data registers, the egress FIFO entries, the link table with its control
+flags, the head and tail pointers, and the row, bank and slot fields that
+travel with a grant or a read. None of them is read before it is written.
+
 In ``test_mode`` the synchronizer and counter are bypassed and ``rst_n`` acts
 directly. The reset timing at the pins is given in the Interface
 specification (Reset).
@@ -218,12 +267,16 @@ specification (Reset).
 Scan
 ----
 
-Scan is full, with eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``
-whose lengths are within 10% of each other. Synthesis maps to plain flops.
-They are swapped for scan flops after the floorplan and stitched by location
-after global placement, which keeps chain wiring short. The synchronizer flops
-are scanned, and neither of them ends a chain. With the flop estimate below,
-each chain holds about 1,300 flops.
+Scan is full, with eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``.
+Synthesis maps to plain flops, which are swapped for their scan twins after
+the floorplan. After a first global placement the flops are split by position
+into eight strips of equal count, left to right, and each chain is stitched
+up the left half of its strip and down the right half in bands of eight rows,
+so that both its ends lie at the bottom edge next to its ports. The 12,894
+flops give chains of 1,611 or 1,612 flops. The first synchronizer stage,
+which ``rst_n`` feeds, never ends a chain. ``scan_en`` reaches every scan flop
+and clock gate, so the layout gives it a buffer tree in the design repair
+after placement.
 
 Floorplan
 ---------
@@ -232,112 +285,226 @@ Size
 ~~~~
 
 The die is a 3:2 rectangle with the long edge on top, sized for 50% starting
-utilization, counting synthesized standard cells with scan flops plus the
-macros over the core area. The estimate below rests on the flop count, since
-flops make up more than half of the cell area. The first synthesis fixes it.
+utilization. The floorplan script measures the synthesized netlist, counting
+every flop at the area of its scan twin, since the swap comes later. At twelve
+banks it finds 8,299 um2 of standard cells and 8,427 um2 of macros
+(12 x 16.72 x 42 um), so the core needs 33,452 um2.
 
-.. list-table:: Flop estimate
-   :header-rows: 1
-   :widths: 30 50 20
+The core is made of whole rows (0.27 um) and sites (0.054 um), and the die
+adds a margin of 2 um on each side, rounded up to the site and row grid
+(2.05 um and 2.16 um). The script picks the row count whose 3:2 die gives the
+core area nearest the target:
 
-   * - Unit
-     - Largest contents
-     - Flops
-   * - Row capture
-     - 16 rows of 68 bits, beat counters
-     - 1,200
-   * - Write allocator
-     - Request, eligibility, grant, spacing and reservation state
-     - 150
-   * - Write crossbar
-     - 10 write registers of 74 bits, writer selects and slots
-     - 1,000
-   * - Queue state
-     - 320 links of 9 bits with control flags, free bitmaps, head, tail,
-       count
-     - 4,000
-   * - Egress scheduler
-     - Read address pipeline, 10 read data registers, 24-beat FIFO
-     - 2,500
-   * - Configuration
-     - 48 counters of 32 bits, 16 caps
-     - 1,700
-   * - Total
-     -
-     - 10,500
-
-At 0.36 um2 per scan flop (``SDFHx1``) this is about 3,800 um2, and the logic
-brings the standard cells to an estimated 6,000 to 7,500 um2. Ten macros add
-10 x 16.72 x 42 = 7,022 um2.
-
-.. list-table:: Core estimate at 50% utilization
+.. list-table::
    :header-rows: 1
 
-   * - Standard cells
-     - Core area
-     - Core (3:2)
-   * - 6,000 um2
-     - 26,045 um2
-     - 198 um x 132 um
-   * - 7,500 um2
-     - 29,045 um2
-     - 209 um x 139 um
+   * - Item
+     - Value
+   * - Core
+     - 225.13 um x 148.50 um (550 rows), 33,432 um2
+   * - Die
+     - 229.23 um x 152.82 um
+   * - Starting utilization
+     - 50.03%
 
-Placement
-~~~~~~~~~
+Banks and channels
+~~~~~~~~~~~~~~~~~~
 
-The placement follows the data flow from the top edge down. The row capture
-band runs along the top edge with the row groups in ingress-port order, row 0
-at the left. The allocator sits at the centre of that band, next to the
-``row_req`` and ``row_gnt`` pins, which are placed at the centre of the top
-edge in row order. Below the band lie the crossbar, the queue state and the
-configuration logic. The egress logic and its pins sit at the bottom centre.
+The banks stand in facing pairs, MY on the left and R0 on the right, so that
+their M4 pins face a shared channel. Only R0 and MY are used, since the pins
+must face a channel. The channel is set to 16.5 um, which snapping to the site
+grid makes 16.54 um. Each bank has a halo of 1.08 um at its sides and 0.54 um
+at top and bottom, so the rows left in a channel are 14.38 um wide. The tap
+step leaves rows narrower than 14 um beside a macro without taps, and the
+channel clears that limit.
 
-The macros stand in facing pairs, MY on the left and R0 on the right, so that
-their M4 pins face a shared channel of at least 15 um. The channel holds both
-banks' write and read registers with their tap cells. Only R0 and MY are used,
-since the pins must face a channel. A pair is 2 x 16.72 + 15 = 48.44 um wide,
-and pairs stand back to back. One row of five pairs would be 242 um wide,
-more than either core estimate, so the ten banks stand in two rows, with three
-pairs in the upper row and two below. The block of macros is then 145.3 um
-wide and 84 um tall plus the gap between the rows. That leaves 53 to 64 um of
-core width beside it, and 48 to 55 um of core height less the gap for the
-bands above and below it.
+The channel holds both banks' write and read registers (276 per pair: 64 write
+data, 8 address and 2 enable bits, and 64 read data bits per bank) with their
+taps, about a sixth of its area at the smallest scan flop. During placement a
+region over the channel holds those registers and keeps other logic out of
+it. The regions are removed after detailed placement, so that the clock tree
+and hold repair can use the channels too.
 
-Every channel of the lower row lies under a channel of the upper row. The
-lower banks' write data and the upper banks' read data then run vertically on
-M3, M5 and M7 through the channels and over the macros, whose obstructions end
-at M4. At most about 300 signals cross one channel, against about 400 M3
-tracks in the channel and about 1,000 M5 tracks over the channel and its two
-macros.
+The twelve banks stand in two rows of three pairs. Neighbouring pairs stand
+back to back with both halos between them, which makes a pair pitch of
+52.16 um and a block of banks 154.31 um wide, centred in the core. That leaves
+about 35 um of core on each side. The pairs of the upper row stand exactly
+over those of the lower row, so the channels line up. The lower banks' write
+data and the upper banks' read data then run vertically on M3, M5 and M7
+through the channels and over the macros, whose obstructions end at M4.
+
+The lower row stands on an egress band of 10.8 um along the bottom edge. Each
+row of banks is raised to the first placement row in which the macro's pins
+fall on their M4 tracks, since the router cannot reach a pin off its track.
+The rows of banks are 1.2 um apart, and the band above them is 52.5 um deep,
+for the row capture registers and the allocator under the row pins. The rest
+of the logic is left to timing-driven placement in the bands and in the
+strips beside the banks.
+
+Pins
+~~~~
+
+The 1,120 row pins take the top edge, in sixteen groups of equal width
+(14.07 um) in ingress-port order, row 0 at the left. Each group holds its
+row's ``row_req``, ``row_gnt``, ``row_valid``, ``row_start``, ``row_end`` and
+``row_class`` and then its 64 ``row_data`` bits. The pins alternate between M5
+and M7 and lie 0.201 um apart on average (225.13 um over 1,120 pins), so pins
+on one layer are about 0.40 um apart.
+
+Each row's request and grant stand in that row's group, so the whole top edge
+keeps ingress-port order. The grant pick combines all sixteen rows and so
+sits near the centre of the band, and the wire from it to the outermost grant
+pins is up to about half the core width (112 um). The pin register can sit
+anywhere along that wire. The part before it belongs to the allocation cycle
+(1,141 ps), and the part after it to the 376 ps output budget of ``row_gnt``,
+which is timed like every other port path.
+
+On the bottom edge the 70 egress pins are centred, 0.288 um apart. The clock,
+reset, strap and test control pins stand just left of them. The
+``scan_in`` and ``scan_out`` pins of each chain stand together under the
+middle of one eighth of the core width, in chain order from the left.
 
 Power grid
 ~~~~~~~~~~
 
-Signals use M1 to M7, and M8 and M9 carry power only. The grid has rails on
-M1 and M2, sparse straps on M5 to M7, and a mesh on M8 and M9 with the block's
-supply pins on M9. The vertical M5 straps cross the macros' horizontal M4
-supply stripes and connect to them there. Strap pitch and width are set in
-the grid script.
+Signals use M1 to M7, and M8 and M9 carry power only. The grid is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch
+     - Use
+   * - M1, M2
+     - 0.018 um
+     - Cell rows
+     - Rails
+   * - M5
+     - 0.12 um
+     - 10.8 um
+     - Straps to the rails
+   * - M6
+     - 0.288 um
+     - 10.8 um
+     - Straps
+   * - M7
+     - 0.544 um
+     - 21.6 um
+     - Straps
+   * - M8
+     - 1.6 um
+     - 21.6 um
+     - Mesh
+   * - M9
+     - 1.6 um
+     - 21.6 um
+     - Mesh and the block's supply pins
+   * - M5 over the banks
+     - 0.12 um
+     - 4.0 um
+     - Straps across the banks' M4 supply stripes
+
+The M5 straps over the banks cross every M4 supply stripe four times per bank
+and join the M6 straps above. The via arrays between M6 and M7 and between
+M8 and M9 use a wider cut pitch (0.08 um and 0.12 um) than the generated
+default, because the kit's rules space those cuts wider.
 
 Static IR drop is at most 2% per rail at the typical supply of 0.7 V, which is
 14 mV on VDD and on VSS. Each SRAM is counted at 2.5 mW, which is 3.6 mA at
-0.7 V, so the ten macros draw 36 mA. The standard-cell current comes from the
-power of the workload run and is not known before it.
+0.7 V, so the twelve macros draw 43 mA. The standard-cell current comes from
+the power of the workload run.
 
-SRAM clock advance
-~~~~~~~~~~~~~~~~~~
+Well taps are placed every 25 um in each row, inside the kit's rule of 30 um,
+and at both ends of every row, with the rows cut around the bank halos.
 
-The SRAM clock pins are clocked ahead of their channel registers, by at least
-30 ps at FF and about 60 ps at SS. The SRAM inputs need 50 ps of hold, 55 ps
-with the derate, which the clock-to-output and short wire of a channel
-register beside the macro cannot cover at FF. The advance meets that hold by skew on all 740 SRAM
-inputs instead of with hold buffers on each. The advance is made of clock
-buffer delay, which is about half as long at FF as at SS. The Design review
-(R8) found that 20 ps at FF leaves no hold margin, hence the 30 ps floor. The
-write and address paths into the SRAMs pay for the advance from their slack of
-about 900 ps at SS, and the read path gains it. Hold into the SRAMs is judged
-at FF with the macro's 10% derate.
+Clock tree
+----------
+
+Both clocks share one tree whose root is the output of the clock mux. The
+tree builder is kept from copying the mux, and its skew is bounded to 30 ps,
+since without a bound it spends skew on timing. Clock wires are estimated on
+M5, where the trunks are routed, and clock nets are routed on M4 to M7.
+
+The SRAM clock pins are taken off the root before the tree is built, because
+the builder would give them a branch of their own and clock them far earlier
+than their hold needs. After the tree is built each bank gets a buffer of its
+own just outside its halo on the channel side, fed from the tree net whose
+arrival puts the bank ahead of its channel registers by the target advance.
+The candidates are the tree nets within 60 um of the buffer, and at least the
+nearest twelve. Each pick is measured at both corners, since the wire to a
+high tree net does not scale with the corner. A delay cell ahead of the buffer
+trims the advance where it helps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock advance
+     - Value
+   * - Target at FF
+     - 45 ps
+   * - Target at SS
+     - 70 ps
+   * - Least advance of a pick at FF
+     - 35 ps
+   * - Least advance passed by the clock report at FF
+     - 30 ps
+
+The SRAM inputs need 50 ps of hold, 55 ps with the derate, which the
+clock-to-output and short wire of a channel register beside the macro cannot
+cover at FF. The advance meets that hold by skew on all 888 SRAM inputs
+instead of with hold buffers on each. The advance is made of clock buffer
+delay, which is about half as long at FF as at SS. The Design review (R8)
+found that 20 ps at FF leaves no hold margin, hence the 30 ps limit, and the
+floor adds 5 ps for what routing changes in the tree. The write and address
+paths into the SRAMs pay for the advance from their slack, and the read path
+gains it. Hold into the SRAMs is judged at FF with the macro's 10% derate.
+
+Every port that meets logic gets a buffer beside its pin before the tree is
+built. Design repair and hold repair run with ``scan_en`` out of its case
+analysis, so that it keeps its buffer tree and hold on the shift paths is
+repaired in function. Setup is repaired with 20 ps of margin after the clock tree and again on
+the global routes.
+The hold margin shrinks as the parasitics firm up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - Hold margin
+   * - Clock tree
+     - Estimated from placement
+     - 15 ps
+   * - Routing
+     - Global routes
+     - 10 ps
+   * - ECO
+     - Sign-off's extraction
+     - 5 ps
+
+The placement estimate reads the routed tree's arrivals about 10 ps off, hence
+the largest margin there. The hold delay cells are released for hold repair
+alone, and the flops stay RVT, as synthesis leaves them.
+
+Routing and finishing
+---------------------
+
+Global routing keeps a fifth of the M2 and M3 capacity for pin access and a
+tenth of M4 to M7. M4 is the banks' pin layer and the top band's horizontal
+layer, and took the last edges over capacity. Setup and hold are repaired
+again on the global routes, which are then rerouted incrementally, and the
+run stops if any edge is still over capacity. Detailed routing uses M2 to M7
+for signals. M1 is left to the cell pins and rails, and M8 and M9 to the grid.
+The kit states no antenna rules, so antenna repair runs only if the check
+finds a violation.
+
+After routing every gap in the rows is filled with fill cells of both
+flavours (R and L), since the placer needs each flavour's fill beside cells of
+that flavour. The taps stay where they are. The router's checker then counts
+what is left. An ECO on the routed database repairs only the cells of the
+paths that the quick sign-off timing leaves failing, on that run's
+parasitics, and reroutes only the nets whose pins changed or moved.
 
 Timing budget
 -------------
@@ -346,8 +513,8 @@ Setup is closed at SS (0.63 V, 100 C) with 35 ps of uncertainty, and hold at
 SS and FF (0.77 V, 0 C) with 8 ps. Cell and net delays are derated by 5%,
 so a budget of 376 ps holds 358 ps of delay before derating. Port
 budgets are the specification's and count from the mean clock arrival at the
-port registers. Each row input goes straight to a capture flop, and each
-output leaves a flop.
+port registers. Each input reaches a flop and each output leaves one through
+buffers and inverters alone.
 
 .. list-table::
    :header-rows: 1
@@ -372,11 +539,15 @@ output leaves a flop.
      - 1,176 - 35
      - 1,141 ps
    * - SRAM read to channel register
-     - 1,176 - 35 + 60 advance - 240 (218 ps read plus 10%)
-     - About 960 ps for wire and setup
+     - 1,176 - 35 + 70 advance - 240 (218 ps read plus 10%)
+     - About 970 ps for wire and setup
    * - Channel register to SRAM input
-     - 1,176 - 35 - 60 advance - 55 (50 ps setup plus 10%)
-     - About 1,026 ps
+     - 1,176 - 35 - 70 advance - 55 (50 ps setup plus 10%)
+     - About 1,016 ps
+
+``rst_n`` is asynchronous. Its path to the first synchronizer stage is bounded
+to two periods (2,352 ps), the 765 ps input delay included, and has no hold
+check.
 
 Request pin to grant pin takes three cycles when uncontended, within the
 specification's limit of four. Each eligible requester ahead in round-robin
@@ -389,7 +560,8 @@ Threshold voltage
 No SLVT cell appears anywhere, including clock tree, hold repair and ECO
 cells. The setup stage builds a variant platform from the installed kit with
 all SLVT views removed. RVT must make up at least 30% of instances, for the
-chip's leakage budget, and the share is reported after each stage.
+chip's leakage budget. Flops are RVT only, and the share is checked on the
+placed design in CI (``checks/vt_check.py``).
 
 Verification
 ------------
@@ -413,17 +585,18 @@ The self-checking testbench is written from the Interface specification by an
 engineer other than the RTL's author, and checks each cell against a
 scoreboard. Its ``+test=workload`` run drives seven inputs at full rate with
 ``eg_ready`` high, measures the payload rate at the egress, the fill rate in
-port rates while slots are free and the longest uncontended request-to-grant
-time, and gives the activity for the power figure. The remaining runs are
-listed against the review findings in the Design review.
+port rates while half the pool is free and the longest uncontended
+request-to-grant time, and gives the activity for the power figure. The
+remaining runs are listed against the review findings in the Design review.
 
 The RTL asserts the invariants listed in the Interface specification
 (Invariants) in all runs. Sign-off runs ``signoff run signoff/oqb.toml`` in
 modes ``func`` and ``shift`` against the locked limits in
-``signoff/oqb.limits.toml``. CI runs the lock, design and bench checks (with
-mutants once the testbench passes), the flow through global placement with its early timing check and the floorplan
-check, and an equivalence check of the placed netlist against the RTL. Short
-scripts of the project cover a scan shift simulation through each chain, a
-four-state simulation in which no control output is unknown after reset, and
-the targets that sign-off does not measure. ``make signoff`` rebuilds the
-block from a clean checkout to GDS and runs sign-off and these scripts.
+``signoff/oqb.limits.toml``. CI runs the lock, design and bench checks with
+mutants, the flow through global placement with its early timing check, the
+floorplan, threshold-voltage and scan checks on the placed design, and an
+equivalence check of the placed netlist against the RTL. Short scripts of the
+project cover a scan shift simulation through each chain, a four-state
+simulation in which no control output is unknown after reset, and the targets
+that sign-off does not measure. ``make signoff`` runs sign-off and these
+scripts on the routed layout.
