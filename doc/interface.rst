@@ -152,6 +152,11 @@ Request and grant
 this column at the head of its queue. An ingress port requests one column at a
 time, so a cell is never offered to two columns.
 
+Once raised, a request is held until it is granted. After a grant from this
+column in cycle *G*, a port raises a request to another column no earlier
+than cycle *G* + 5, so that no other column can grant it before cycle *G* + 8
+and its beats for this column end before any other cell's begin.
+
 The block answers with a grant, ``row_gnt[i]`` high for exactly one cycle. Each
 grant takes one cell. The request sampled at the pin in cycle *X* can cause a
 grant in cycle *X* + 3 at the earliest. A port that has no further cell must
@@ -356,6 +361,9 @@ Shared resources
    * - A link and a read choice on one queue in one cycle
      - Both take effect. A queue whose only cell is chosen while a new cell is
        linked keeps the new cell as its head, and order is kept.
+   * - A link in the cycle after a queue's only cell was chosen
+     - The queue is empty for that cycle and the linked cell becomes its head.
+       Order is kept.
    * - Two links or two choices on one queue in one cycle
      - Cannot happen: one cell is linked and one chosen in any cycle.
    * - A cap change and a grant in flight

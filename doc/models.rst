@@ -1,0 +1,461 @@
+Models
+======
+
+Three models of the block were written from the Interface specification and
+the Design plan before the RTL. A Python reference model gives the behaviour at
+the pins, cycle by cycle, and answers the bank count question of the Design
+review (R4). Two Murphi models are checked exhaustively with Rumur. The message
+model covers request, grant and cell stream between two ingress ports and the
+block. The pipeline model covers the allocator, the queues and the reader with
+all their tables. Together they check slot ownership, data, per-source order
+and deadlock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - Runs
+   * - ``python3 -m pytest model``
+     - The reference model tests
+   * - ``python3 model/oqb_model.py --banks 8 9 10 11 12``
+     - Seven inputs at full rate against a full-rate egress, one line per bank
+       count
+   * - ``make model``
+     - The message model and three runs of the pipeline model, each on two
+       threads and stopped after five minutes. Logs and counterexamples are
+       written to ``build/model``.
+
+Reference model
+---------------
+
+``model/oqb_model.py`` steps the block one cycle at a time. Each cycle it
+takes the request bits, one beat per row and ``eg_ready``, and it gives the
+registered ``row_gnt`` and egress beat of that cycle. The allocator, the
+reservation counters, the free bitmaps, the queues, the reader and the egress
+FIFO are kept as registers, while a cell's data moves as a list of eight
+beats. Ingress ports, an egress sink and a bench that joins them are part of
+the same file.
+
+.. list-table:: Internal timing of the reference model
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cycle
+     - Event
+   * - *X*
+     - ``row_req[i]`` sampled at the pin
+   * - *X* + 3
+     - Earliest grant *G*, one cycle after the allocation
+   * - *G* + 3 to *G* + 10
+     - Write window of the granted bank
+   * - *G* + 11
+     - Link or drop
+   * - *C*
+     - Read choice, at the earliest one cycle after the link, and at most one
+       choice in eight cycles
+   * - *C* + 12 to *C* + 19
+     - Read window. The slot returns to the free bitmap at the end of
+       *C* + 19.
+   * - *C* + 12
+     - A control cell is executed (cycle *E* of the Interface specification)
+   * - *C* + 15
+     - Beat 0 at the egress pins when ``eg_ready`` is high
+
+The allocator takes the available bank with the lowest index and that bank's
+lowest free slot. A slot freed in cycle *t* is in the free bitmap from *t* + 1
+and in the next-free slot register from *t* + 2, when it can be allocated. The egress FIFO credit counts the
+beats in the FIFO and the beats chosen but not yet written into it, and a
+choice needs room for eight beats.
+
+Reset, scan and the exact cycle of each egress beat in the RTL are not modelled.
+The testbench compares the RTL with the specification, not with these
+internal cycles.
+
+Bank capacity
+~~~~~~~~~~~~~
+
+The command-line run drives rows 0 to 6 at the full rate with ``eg_ready``
+held high. The fill rate is the number of grants per eight cycles, counted in
+whole groups of eight cycles from the first grant until the first cycle in
+which a bank has no free slot. The egress rate is taken over all cycles from
+the first egress beat to the end of the run.
+
+.. list-table:: Seven inputs at full rate and a full-rate reader, 2,000 cycles
+   :header-rows: 1
+
+   * - ``NUM_BANKS``
+     - Cycles measured
+     - Grants
+     - Fill rate (port rates)
+     - Egress beats per cycle
+     - Egress payload
+   * - 8
+     - 320
+     - 247
+     - 6.18
+     - 1.000
+     - 51.0 Gb/s
+   * - 9
+     - 312
+     - 273
+     - 7.00
+     - 1.000
+     - 51.0 Gb/s
+   * - 10
+     - 312
+     - 273
+     - 7.00
+     - 1.000
+     - 51.0 Gb/s
+   * - 11
+     - 312
+     - 273
+     - 7.00
+     - 1.000
+     - 51.0 Gb/s
+   * - 12
+     - 312
+     - 273
+     - 7.00
+     - 1.000
+     - 51.0 Gb/s
+
+Eight banks fill at 6.2 port rates. The reader never waits, so the egress
+stays at the full rate and the whole loss falls on the write side. From nine
+banks on, every input is granted every eight cycles. Because the lowest bank
+is taken first, bank 0 is the first to fill, after about 320 cycles at every
+bank count. With all sixteen inputs at the full rate, nine banks give 7.13
+grants per eight cycles and ten banks give 8.00, a grant in every cycle
+(``--inputs 16 --cycles 1000``).
+
+Tests
+~~~~~
+
+The tests drive the model through its pins, with random traffic where a rule
+must hold in every cycle and with short directed runs where a rule names a
+cycle. Each test was seen to fail on at least one deliberately broken rule in
+a copy of the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Rule
+     - Test
+   * - One grant per cycle, eight cycles between grants to one input
+     - ``test_grant_rules_under_random_traffic``,
+       ``test_lone_input_streams_back_to_back``
+   * - Grant three cycles after an uncontended request, one more per
+       requester ahead
+     - ``test_request_to_grant_latency``
+   * - Round-robin order of grants and of reads
+     - ``test_round_robin_pointer_rests_on_last_grant``,
+       ``test_all_requesters_served_in_ascending_order``,
+       ``test_egress_round_robin_over_sources``
+   * - Bank exclusivity, slot ownership, FIFO credit
+     - ``test_bank_exclusivity_and_slot_ownership``,
+       ``test_saturated_pool_keeps_ownership``,
+       ``test_read_window_follows_choice``
+   * - Per-source order and unchanged payload
+     - ``test_per_source_order_and_payload``,
+       ``test_link_meets_choice_of_last_cell``
+   * - Egress rate and stream hold
+     - ``test_egress_runs_at_full_rate``, ``test_egress_holds_while_not_ready``
+   * - Drop rules and counters
+     - ``test_drop_rules``
+   * - Commands, replies, counters as at the start of *E*, reply timing
+     - ``test_set_cap_replies``, ``test_reply_counters_as_at_start_of_execution``,
+       ``test_reply_appears_no_earlier_than_two_cycles_after_execution``,
+       ``test_class_marks_reply_beat_zero_only``
+   * - Caps, and a new cap from the allocation in *E* + 2
+     - ``test_cap_governs_allocations_two_cycles_after_the_command``,
+       ``test_count_never_reaches_cap``
+   * - Bank capacity
+     - ``test_seven_inputs_fill_at_seven_port_rates``,
+       ``test_every_cycle_granted_with_sixteen_inputs``,
+       ``test_eight_banks_fall_short``
+
+Message model
+-------------
+
+``model/oqb_messages.m`` holds two ingress ports, this column and one other
+column. Each port has at most one head cell, for this column or the other
+one, and requests only the column of its head cell. A request is held until it
+is granted. After a grant the port streams eight beats, or none for an unused
+grant, and decides its next head cell by *G* + 4, keeping the old request up
+until it has decided. This column has the request and eligibility registers,
+the grant register with the eight-cycle rule, the round-robin pointer, the
+framing check of each row in the eight cycles after its grant and the link or
+drop in *G* + 11. A bank may be unavailable in any cycle, which stands for the
+pool, the caps and the egress. The other column may grant a port in cycle *t*
+when the port requested it in *t* - 3 and it has not granted that port in the
+last seven cycles.
+
+Every beat carries checker fields that name the column it was streamed for,
+whether the port meant it as a good cell, and the parity of the cell's number
+among the port's good cells. A message that its receiver does not expect is an
+error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Message
+     - Error when
+   * - Grant from this column
+     - The port has no head cell for this column, or is still streaming
+   * - Grant from the other column
+     - The port has no head cell for it, is still streaming, or is granted by
+       both columns in one cycle
+   * - Request pins
+     - A port requests two columns
+   * - Link in *G* + 11
+     - The cell was faulty, was streamed for the other column, or is out of
+       order
+   * - Drop in *G* + 11
+     - The cell was good
+
+Port 1 may send every fault of the drop rules: an unused grant, ``row_valid``
+low on beat 3, no ``row_start`` on beat 0, ``row_end`` on beat 6 instead of
+beat 7, and a header for another slice. Port 0 sends good cells only, since
+the framing check is the same for every row. The liveness property states that
+from every state each request for this column can still be served.
+
+Pipeline model
+--------------
+
+``model/oqb_pipeline.m`` is the allocator, the queues and the reader at two
+inputs and two banks of two slots, with a cap of two cells per input, cycle by
+cycle with the plan's offsets. The offsets are derived from the cell length in
+the model as in the plan (write window *G* + 3 to *G* + 10, link in *G* + 11,
+read window *C* + 12 to *C* + 19, reservation counters of 7 and 15, FIFO of 24
+beats).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Unit
+     - Tables in the model
+   * - Allocator
+     - Request pins and register, eligibility register, the counter of cycles
+       since the last grant to each input, grant register, round-robin
+       pointer, write and read reservation counter per bank, count per input
+   * - Write path
+     - Grant pipeline register, capture register per row, writer select and
+       slot per bank loaded in *G* + 2, write register per bank, link stage
+   * - Free pool
+     - Free bitmap and registered next-free slot per bank
+   * - Queues
+     - Head, tail and count per input, a link per slot, and the head advance
+       pending from a choice in the previous cycle
+   * - Reader
+     - Choice spacing, round-robin pointer, the reads in flight with their age,
+       the egress FIFO level and stream register
+
+A cell's data is a token that names its input and its place among the cells
+of that input in the block, so the next cell to leave an input always has
+place 0. The token moves beat by beat from the row through the capture
+register, the writer select and the write register into the slot, and the slot
+records whether all eight beats carried the same token.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Holds in every state or at the event
+   * - Bank exclusivity
+     - No bank has two reads, or a write register and a read, in one cycle
+   * - Writer select
+     - A bank's writer select is never loaded while it still has beats to
+       select
+   * - Grant rules
+     - No input is granted while it still streams, nor at its cap
+   * - Slot ownership
+     - A slot is free exactly when its bitmap bit is set, is being written
+       exactly when it is held in the grant pipeline, is queued exactly when a
+       walk of the queues reaches it once, and is being read exactly when one
+       read in flight holds it. Each input's count equals its slots being
+       written or queued.
+   * - Data and order
+     - A chosen slot is queued, was written whole with the token of its own
+       input, and holds place 0. No cell that a port sent is dropped.
+   * - FIFO
+     - Committed beats never exceed 24
+   * - Deadlock
+     - Liveness with the FIFO credit: from every state the reader can choose
+       again, or every queue is empty
+
+Rumur also stops on a read of an undefined field, such as a head pointer
+taken from an empty link. Cover properties confirm that each run reaches a
+one-cell queue chosen while its next cell is linked, a link into a queue
+emptied by the choice one cycle before, a bank granted again for the window
+right after its previous one, a read window that starts right after a write
+window on its bank, a full pool, an eligible input waiting for a bank, and in
+the runs that allow them an unused grant and a full FIFO.
+
+Runs
+~~~~
+
+The pipeline model with every traffic freedom at once does not finish in five
+minutes, so ``make model`` runs it three times with less freedom each time.
+The four runs take about ten minutes in all.
+In the runs without the FIFO credit, the reader may choose in any cycle in
+which the spacing rule allows a choice. That covers every pattern of
+``eg_ready`` and every FIFO level.
+
+.. list-table:: ``make model``, two threads per run
+   :header-rows: 1
+   :widths: 20 34 12 14 10 10
+
+   * - Run
+     - Traffic
+     - Unused grants
+     - States
+     - Time
+     - Result
+   * - ``messages``
+     - Both ports free
+     - Port 1
+     - 3,148,837
+     - 83 s
+     - Pass
+   * - ``pipeline_free``
+     - Free choice, both inputs request freely
+     - No
+     - 5,048,800
+     - 159 s
+     - Pass
+   * - ``pipeline_drops``
+     - Free choice, input 0 requests in every cycle, input 1 freely
+     - Yes
+     - 3,166,484
+     - 84 s
+     - Pass
+   * - ``pipeline_fifo``
+     - FIFO credit with free ``eg_ready``, both inputs request in every cycle
+     - Yes
+     - 5,391,023
+     - 211 s
+     - Pass
+
+To see that the checks can fail, the pipeline model was run once each with a
+rule of the Design review undone. Without the grant-register mask an input
+was granted twice within eight cycles (R1). With the read window at *C* + 11 a
+write and a read met on one bank (R2). With the writer select loaded at the
+grant a sent cell was dropped (R3).
+
+Decisions
+---------
+
+Writing the models needed the following rules, which the Interface
+specification and the Design plan leave open or state only in part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Subject
+     - Rule
+   * - Head pointer
+     - A read choice that takes the only cell of a queue clears the queue and
+       does not advance the head. The link stage tests for an empty queue with
+       the count registered at the start of the cycle, so a cell linked in the
+       choice cycle is appended behind the chosen cell and the advance in the
+       next cycle follows the new link. A cell linked one cycle after the
+       choice loads the head of the empty queue.
+   * - Switching columns
+     - A port granted in cycle *G* raises a request to any other column no
+       earlier than *G* + 5, so that the other grant comes no earlier than
+       *G* + 8 and its beats start after the last beat of the first cell
+   * - Request held
+     - A request is held until it is granted. A port that lowers a request
+       without a grant can still be granted in the next two cycles.
+   * - Free slot
+     - A slot returns to the free bitmap at the end of its read window
+       (*C* + 19) or in *G* + 11 for a dropped cell. The count falls at the
+       choice.
+   * - Next-free slot
+     - Registered from the bitmap at the start of the cycle. In the cycle
+       after a grant it still names the granted slot, which is harmless
+       because the bank's write reservation blocks it for seven cycles.
+   * - Reservations
+     - One counter per bank is set to 7 by a grant and one to 15 by a read
+       choice, which blocks the allocations of *C* + 1 to *C* + 15. A bank is
+       available when both counters are zero and it has a next-free slot.
+   * - Bank and slot
+     - The available bank with the lowest index, and its lowest free slot
+   * - Reader
+     - At most one choice in eight cycles, which also lets the head advance
+       finish before the queue can be chosen again
+   * - FIFO credit
+     - Beats in the FIFO plus beats chosen but not yet written into it. The
+       stream register is not counted.
+   * - Unused grant
+     - The bank's window stays reserved and the slot is freed in *G* + 11
+
+Counterexamples
+---------------
+
+Each counterexample below was found on a model that followed a reading the
+documents allowed before the rule above was fixed. Cycles count from the first
+cycle after reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Model
+     - Trace
+     - Testbench run
+   * - Pipeline, head advance given priority over a link into an empty queue
+     - Input 0 is granted in cycles 3 and 11 (bank 0, slots 0 and 1) and
+       input 1 in cycle 4. Input 0's first cell is linked in 14 and is the
+       only cell of its queue when it is chosen in 21. Its second cell is
+       linked in 22. The head advance of cycle 22 loads the empty link of the
+       chosen cell over the head that the link had just loaded, and the queue
+       holds one cell without a head.
+     - Row 1 requests three cells from cycle 0 and keeps the reader busy. Row
+       0 requests two cells from cycle 1, so that its first cell is chosen in
+       the cycle in which its second is linked (23 in the reference model),
+       and in a second run from cycle 2, so that the choice comes one cycle
+       before the link (23 and 24). Both cells must leave in order.
+   * - Message, column switch without the *G* + 5 rule
+     - Port 1 requests this column in cycle 1, is granted in 4 and streams in
+       5 to 12. Its next cell is for the other column, and it raises that
+       request in 6. The other column grants in 9, so both cells would need
+       the row in cycles 10 to 12.
+     - A port streams a cell for another column from *G* + 9, right after a
+       cell for this column, and in a second run the reverse. The block must
+       link its own cell and ignore the other.
+   * - Message, next cell decided in *G* + 5
+     - Port 0 is granted by the other column in cycle 4 and keeps that request
+       up while it decides. It decides for this column in 9 (*G* + 5), so its
+       request to the other column is still high in 9, and that column grants
+       it again in 12 for a cell it no longer has.
+     - A port lowers its request exactly in *G* + 5 and must not be granted
+       in *G* + 8
+
+What the models leave out
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Model
+     - Left out
+   * - Reference model
+     - Reset and scan. The egress timing inside the block is the model's own.
+   * - Message model
+     - Caps, the pool and the egress, which are replaced by a bank that may be
+       unavailable in any cycle. Faulty cells on port 0. Control cells,
+       payload values and reset.
+   * - Pipeline model
+     - More than two inputs, banks or slots, and caps above two. The FIFO
+       credit in two of the three runs, and in the third any input that pauses
+       its requests. Unused grants in the first run, and pauses of input 0 in
+       the second. Framing faults other than an unused grant, control cells,
+       cap changes, counters and reset.
