@@ -91,13 +91,39 @@ set offset 0.0
 for {set pair 0} {$pair < $upper_pairs} {incr pair} {
   set right_offset [snap_up [expr {$offset + $macro_width + $channel}] $site_width]
   lappend pair_offsets [list $offset $right_offset]
-  set offset [snap_up [expr {$right_offset + $macro_width}] $site_width]
+
+  # Back-to-back banks of neighbouring pairs keep their halos apart, since
+  # their M4 supply pins and obstructions reach their outer edges.
+  set offset [snap_up [expr {$right_offset + $macro_width + 2 * $halo_x}] $site_width]
 }
 set block_width [expr {[lindex $pair_offsets end 1] + $macro_width}]
 set block_lx [snap_up [expr {$core_lx + ($core_width - $block_width) / 2}] $site_width $core_lx]
 
-set lower_y [snap_up [expr {$core_ly + $::env(EGRESS_BAND)}] $row_height $core_ly]
-set upper_y [snap_up [expr {$lower_y + $macro_height}] $row_height $core_ly]
+# A bank's pins lie on their layer's tracks only in some rows, and the router
+# cannot reach a pin that is off them, so each row of banks is raised to the
+# next such row.
+foreach mterm [$sram getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set pin_shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    break
+  }
+}
+set pin_offset [expr {([$pin_shape yMin] + [$pin_shape yMax]) / 2}]
+lassign [[$block findTrackGrid [$pin_shape getTechLayer]] getGridPatternY 0] track_origin - track_step
+
+proc onto_pin_tracks {y} {
+  global pin_offset track_origin track_step row_height
+  for {set rows 0} {$rows < 64} {incr rows} {
+    set lifted [expr {$y + $rows * $row_height}]
+    if {([dbu $lifted] + $pin_offset - $track_origin) % $track_step == 0} {
+      return $lifted
+    }
+  }
+  error "floorplan: no row puts the bank pins on their tracks"
+}
+
+set lower_y [onto_pin_tracks [snap_up [expr {$core_ly + $::env(EGRESS_BAND)}] $row_height $core_ly]]
+set upper_y [onto_pin_tracks [snap_up [expr {$lower_y + $macro_height}] $row_height $core_ly]]
 set upper_band [expr {$core_uy - $upper_y - $macro_height}]
 if {$upper_band < $::env(EGRESS_BAND)} {
   error "floorplan: only [format %.1f $upper_band] um left above the banks"

@@ -42,10 +42,10 @@ place: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.png
 
 # A stage runs again only when the checksum of its inputs, scripts or settings
 # changes: each .sum file is rewritten, and so dated anew, only then.
-# $(call refresh_sum,files)
+# $(call refresh_sum,files[,settings])
 define refresh_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(LAYOUT_ENV)"; } > $@.new
+	@{ sha256sum $(1); echo "$(or $(2),$(LAYOUT_ENV))"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

@@ -13,5 +13,6 @@ gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 
 set die [[ord::get_db_block] getDieArea]
-save_image -area [list 0 0 [microns [$die xMax]] [microns [$die yMax]]] -width 1600 $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -area [list 0 0 [microns [$die xMax]] [microns [$die yMax]]] -width $width $::env(PICTURE_PNG)
 exit
