@@ -442,6 +442,13 @@ class Netlist:
         return (sum(1 for p in signals if p["direction"] == "INPUT") == 1
                 and sum(1 for p in signals if p["direction"] == "OUTPUT") == 1)
 
+    def passes(self, component, pin):
+        master = self.design["components"][component]["master"]
+        if pin == "A" and component.startswith("scan_out_gate_") and master.startswith("AND2"):
+            # the gate that holds scan_out low in function
+            return True
+        return self.is_repeater(component) and self.masters[master]["pins"].get(pin, {}).get("direction") == "INPUT"
+
     def output_pin(self, component):
         for name, pin in self.master(component)["pins"].items():
             if pin["direction"] == "OUTPUT" and pin["use"] not in SUPPLY_USES:
@@ -464,7 +471,7 @@ class Netlist:
                     raise ParseError(f"net {net} names component {owner}, which the DEF does not place")
                 if wanted(owner, pin):
                     found.append((owner, pin))
-                elif self.is_repeater(owner) and self.masters[self.design["components"][owner]["master"]]["pins"].get(pin, {}).get("direction") == "INPUT":
+                elif self.passes(owner, pin):
                     out = self.output_pin(owner)
                     if (owner, out) in self.pin_net:
                         queue.append(self.pin_net[(owner, out)])

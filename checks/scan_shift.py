@@ -166,6 +166,11 @@ def trace_chains(netlist, loads):
                     output = netlist.pins[cell].get("Y", [])
                     if output:
                         pending.append((netlist.find(output[0]), inverted ^ bool(INVERTER.match(master))))
+                elif cell.startswith("scan_out_gate_") and master.startswith("AND2") and pin == "A":
+                    # the gate that holds scan_out low in function
+                    output = netlist.pins[cell].get("Y", [])
+                    if output:
+                        pending.append((netlist.find(output[0]), inverted))
         return stops
 
     chains = []

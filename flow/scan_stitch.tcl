@@ -61,11 +61,22 @@ proc remove_unloaded {net} {
   }
 }
 
-proc connect_scan_out {name chain_net} {
-  set bterm [[ord::get_db_block] findBTerm $name]
+# A chain may end on a data flop that has no reset, so scan_out passes the
+# chain only while scan_en is high and stays low in function.
+proc connect_scan_out {name chain_net chain scan_enable last} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
   set tie_net [$bterm getNet]
   $bterm disconnect
-  $bterm connect $chain_net
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+  lassign [$last getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $scan_enable
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated_net
+  $bterm connect $gated_net
   if {$tie_net ne "NULL"} {
     remove_unloaded $tie_net
   }
@@ -154,7 +165,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$inst findITerm SE] connect $scan_enable
     set previous [output_net $inst QN]
   }
-  connect_scan_out "scan_out\[$chain\]" $previous
+  connect_scan_out "scan_out\[$chain\]" $previous $chain $scan_enable [lindex $order end]
   lappend lengths [llength $order]
 }
 puts "scan: $chain_count chains of [join $lengths {, }] flops"
