@@ -1,0 +1,69 @@
+BUILD := build
+SIGNOFF_CONFIG := signoff/oqb.toml
+
+.PHONY: all ci ci-signoff early model-test check-vt-placed check-scan-placed signoff own-checks readme-picture
+.DELETE_ON_ERROR:
+
+all: gds
+
+include tools/tools.mk
+include flow/frontend.mk
+include flow/layout.mk
+include flow/backend.mk
+include tb/bench.mk
+include model/model.mk
+include checks/own.mk
+include checks/checks.mk
+
+# reference model
+model-test:
+	python3 -m pytest -q model
+
+# sign-off subsets that need only the sources
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+
+# constraints and taps on the placed design
+early: $(LAYOUT_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def --out $(BUILD)/signoff/early
+
+check-vt-placed: $(LAYOUT_DIR)/3_place.def
+	$(MAKE) --no-print-directory check-vt VT_DEF=$(LAYOUT_DIR)/3_place.def
+
+check-scan-placed: $(LAYOUT_DIR)/3_place.v
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(LAYOUT_DIR)/3_place.v
+
+# every landing: sources, the flow through placement, equivalence and the own checks
+CI_STEPS := model-test ci-signoff place check-floorplan check-floorplan-selftest check-vt-placed \
+	check-vt-selftest eqcheck early check-scan-placed check-scan-selftest check-reset-x check-reset-x-selftest
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "ci step failed: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# the routed layout's own checks, beside the sign-off command
+OWN_CHECKS := check-floorplan check-vt check-scan check-reset-x
+
+own-checks: final
+	@failed=0; \
+	for step in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "own check failed: $$step"; }; \
+	done; \
+	test $$failed -eq 0
+
+# whole sign-off of the routed layout
+signoff: gds $(SYNTH_DIR)/$(DESIGN_TOP).v
+	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+# the README's picture, drawn from the routed layout and committed
+readme-picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
+	mkdir -p doc/images
+	env $(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_PNG=doc/images/layout.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -gui flow/picture.tcl > $(LAYOUT_DIR)/readme_picture.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_DIR)/readme_picture.log; exit 1; }
