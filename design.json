@@ -51,7 +51,8 @@
       "+test=control",
       "+test=drops",
       "+test=reset",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=ordering"
     ]
   },
   "spec": "doc/interface.rst",
