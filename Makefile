@@ -19,8 +19,8 @@ include checks/checks.mk
 model-test:
 	python3 -m pytest -q model
 
-# sign-off subsets that need only the sources
-ci-signoff:
+# sign-off subsets that need only the sources and the variant platform
+ci-signoff: $(PLATFORM_MANIFEST)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
 
 # constraints and taps on the placed design
@@ -61,9 +61,8 @@ own-checks: final
 signoff: gds $(SYNTH_DIR)/$(DESIGN_TOP).v
 	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
-# the README's picture, drawn from the routed layout and committed
-readme-picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
+# the README's picture, drawn from the routed layout and shrunk, since the
+# viewer leaves out cells that are smaller than a pixel
+readme-picture: $(LAYOUT_DIR)/final.png
 	mkdir -p doc/images
-	env $(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_PNG=doc/images/layout.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
-		openroad -no_splash -gui flow/picture.tcl > $(LAYOUT_DIR)/readme_picture.log 2>&1 \
-		|| { tail -n 20 $(LAYOUT_DIR)/readme_picture.log; exit 1; }
+	convert $< -resize 640x doc/images/layout.png

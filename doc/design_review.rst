@@ -132,3 +132,17 @@ read as a new cell is linked is stated there under Shared resources, and the
 pipeline model includes that case. The power grid's straps are 10.8 um apart
 on M5 and M6 and 21.6 um apart on M7 to M9, and the static IR drop check
 judges them.
+
+The pipeline model's counterexamples (a head advance that overwrote a link
+made in the same or the next cycle, and a port that switched columns before
+its beats ended) are checked by ``+test=ordering``, which sweeps the start
+of one row against another across both cases and streams cells for another
+column around this column's cells.
+
+Two changes were made after the review and have not had an independent
+review of their own. The bank count rose from the plan's ten to twelve, the
+top of the range that the requirements accept, after trial synthesis
+(run 001). The request and grant pins moved from the centre of the top edge
+into each row's own pin group, in ingress-port order, so that every row's
+pins stay together; the grant path to the outermost pins is timed within
+its budget.

@@ -421,7 +421,9 @@ cycle after reset.
        0 requests two cells from cycle 1, so that its first cell is chosen in
        the cycle in which its second is linked (23 in the reference model),
        and in a second run from cycle 2, so that the choice comes one cycle
-       before the link (23 and 24). Both cells must leave in order.
+       before the link (23 and 24). Both cells must leave in order. The
+       testbench run ``+test=ordering`` sweeps row 0's start over ten cycles,
+       which covers both cases on the RTL.
    * - Message, column switch without the *G* + 5 rule
      - Port 1 requests this column in cycle 1, is granted in 4 and streams in
        5 to 12. Its next cell is for the other column, and it raises that
@@ -429,14 +431,15 @@ cycle after reset.
        the row in cycles 10 to 12.
      - A port streams a cell for another column from *G* + 9, right after a
        cell for this column, and in a second run the reverse. The block must
-       link its own cell and ignore the other.
+       link its own cell and ignore the other (``+test=ordering``).
    * - Message, next cell decided in *G* + 5
      - Port 0 is granted by the other column in cycle 4 and keeps that request
        up while it decides. It decides for this column in 9 (*G* + 5), so its
        request to the other column is still high in 9, and that column grants
        it again in 12 for a cell it no longer has.
      - A port lowers its request exactly in *G* + 5 and must not be granted
-       in *G* + 8
+       in *G* + 8 (``+test=single_input``, and every run, whose ports lower
+       their requests in *G* + 5)
 
 What the models leave out
 -------------------------

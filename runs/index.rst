@@ -1,0 +1,56 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are worst values from
+the sign-off command's slack check where the run reached routing, and from
+the placement report (ideal clocks, estimated wires) where it did not. Paths
+that touch the SRAM rest on its typical-only timing view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Worst hold (ps)
+     - Overflow
+     - DRC
+     - Standard-cell area (um2)
+   * - :doc:`001 <001_bank_count>`
+     - 8f1adc4
+     - Synthesis at 9 to 12 banks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,188 at 12 banks
+   * - :doc:`002 <002_placement>`
+     - 8f1adc4
+     - Placement
+     - +124.0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 8,937
+   * - :doc:`003 <003_first_route>`
+     - 8f1adc4 and the uncommitted back end
+     - Routed, slack checked
+     - -64.4 (``rst_n`` bound)
+     - -175.5
+     - -38.6 (shift)
+     - 0
+     - 0 router violations
+     - 9,607
+   * - :doc:`004 <004_first_signoff>`
+     - 1a13a2a and the uncommitted back end
+     - Whole sign-off, stopped early
+     - +83.1
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 9,607
