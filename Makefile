@@ -21,7 +21,7 @@ model-test:
 
 # sign-off subsets that need only the sources and the variant platform
 ci-signoff: $(PLATFORM_MANIFEST)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 # constraints and taps on the placed design
 early: $(LAYOUT_DIR)/3_place.def

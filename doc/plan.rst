@@ -276,7 +276,9 @@ so that both its ends lie at the bottom edge next to its ports. The 12,894
 flops give chains of 1,611 or 1,612 flops. The first synchronizer stage,
 which ``rst_n`` feeds, never ends a chain. ``scan_en`` reaches every scan flop
 and clock gate, so the layout gives it a buffer tree in the design repair
-after placement.
+after placement. A chain can end on a data flop without a reset, so each scan
+output passes its chain through an AND with ``scan_en`` and is low in
+function.
 
 Floorplan
 ---------
@@ -287,8 +289,9 @@ Size
 The die is a 3:2 rectangle with the long edge on top, sized for 50% starting
 utilization. The floorplan script measures the synthesized netlist, counting
 every flop at the area of its scan twin, since the swap comes later. At twelve
-banks it finds 8,299 um2 of standard cells and 8,427 um2 of macros
-(12 x 16.72 x 42 um), so the core needs 33,452 um2.
+banks it finds 8,271 um2 of standard cells and 8,427 um2 of macros
+(12 x 16.72 x 42 um) in the netlist of run 004, so the core needs
+33,396 um2.
 
 The core is made of whole rows (0.27 um) and sites (0.054 um), and the die
 adds a margin of 2 um on each side, rounded up to the site and row grid
@@ -305,7 +308,7 @@ core area nearest the target:
    * - Die
      - 229.23 um x 152.82 um
    * - Starting utilization
-     - 50.03%
+     - 49.95% (run 004)
 
 Banks and channels
 ~~~~~~~~~~~~~~~~~~
@@ -600,3 +603,13 @@ project cover a scan shift simulation through each chain, a four-state
 simulation in which no control output is unknown after reset, and the targets
 that sign-off does not measure. ``make signoff`` runs sign-off and these
 scripts on the routed layout.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8f1adc4, with ``NUM_BANKS`` at 12. Synthesis of
+the frozen RTL with the committed constraints gives 47,760 cells, of which
+12,894 are flops and 80 are clock gates (run 004), and the 50% starting
+utilization then gives a die of 229.23 um x 152.82 um. From here on an RTL
+change needs a reason from a report, a review or a failing test.
+
