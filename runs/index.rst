@@ -54,3 +54,12 @@ that touch the SRAM rest on its typical-only timing view and are estimates.
      - 0
      - 0
      - 9,607
+   * - :doc:`005 <005_second_signoff>`
+     - 438fe05
+     - Whole sign-off, ir failed
+     - +73.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 9,502
