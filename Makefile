@@ -35,7 +35,7 @@ check-scan-placed: $(LAYOUT_DIR)/3_place.v
 
 # every landing: sources, the flow through placement, equivalence and the own checks
 CI_STEPS := model-test ci-signoff place check-floorplan check-floorplan-selftest check-vt-placed \
-	check-vt-selftest eqcheck early check-scan-placed check-scan-selftest check-reset-x check-reset-x-selftest
+	check-vt-selftest equivalence early check-scan-placed check-scan-selftest check-reset-x check-reset-x-selftest
 
 ci:
 	@passed=0; failed=0; \

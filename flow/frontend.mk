@@ -1,6 +1,6 @@
 PLATFORM_MANIFEST := $(BUILD)/platform/platform.mk
 SYNTH_DIR := $(BUILD)/synth
-EQCHECK_DIR := $(BUILD)/eqcheck
+EQUIV_DIR := $(BUILD)/equivalence
 
 DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -15,7 +15,7 @@ EQUIV_CLOCKS := clk scan_clk
 EQUIV_HELD := scan_en=0 test_mode=0
 EQUIV_REMOVED := scan_out
 
-.PHONY: platform synth eqcheck
+.PHONY: platform synth equivalence
 
 platform: $(PLATFORM_MANIFEST)
 
@@ -30,5 +30,5 @@ $(SYNTH_DIR)/$(DESIGN_TOP).v: $(PLATFORM_MANIFEST) $(RTL_FILES) design.json $(SD
 	$(call synthesize,$(BUILD)/platform/platform.tcl,$(SYNTH_DIR),$(DESIGN_TOP),$(FUNC_SDC),$(RTL_FILES))
 	cat $(SYNTH_DIR)/summary.txt
 
-eqcheck: $(NETLIST) $(PLATFORM_MANIFEST) $(SYNTH_DIR)/$(DESIGN_TOP).v
-	$(call prove_equal,$(PLATFORM_MANIFEST),$(NETLIST),$(EQCHECK_DIR),$(SYNTH_DIR)/stages,$(EQUIV_CLOCKS),$(EQUIV_HELD),$(EQUIV_REMOVED))
+equivalence: $(NETLIST) $(PLATFORM_MANIFEST) $(SYNTH_DIR)/$(DESIGN_TOP).v
+	$(call prove_equal,$(PLATFORM_MANIFEST),$(NETLIST),$(EQUIV_DIR),$(SYNTH_DIR)/stages,$(EQUIV_CLOCKS),$(EQUIV_HELD),$(EQUIV_REMOVED))

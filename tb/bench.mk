@@ -17,7 +17,7 @@ bench_args = +test=$(word 1,$(call bench_words,$(1))) $(if $(word 2,$(call bench
 
 # a run passes when its last line of its own is BENCH PASS
 bench_verdict = ! grep -q -e 'BENCH FAIL' -e '%Error' $(1) \
-	&& grep -v -e '^- ' -e '^FIGURE ' -e '^poppy: ' -e ': warning: ' $(1) | tail -n 1 | grep -qx 'BENCH PASS'
+	&& grep -v -e '^- ' -e '^FIGURE ' -e '^$(SIM): ' -e ': warning: ' $(1) | tail -n 1 | grep -qx 'BENCH PASS'
 
 .PHONY: bench bench-sim
 
