@@ -8,9 +8,10 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# core grid: rails on M1 and M2, straps on M5 to M7, and the M8 and M9 mesh whose
-# M9 straps are the block's supply pins
-define_pdn_grid -name core
+# core grid: rails on M1 and M2, straps on M5 to M7, and the M8 and M9 mesh
+# The M9 straps are the block's supply pins over their whole length, because the chip's
+# mesh lands on them anywhere. Pins only at the die edges fed the core along thin M9.
+define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 10.8 -offset 2.7
