@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/frontend.mk
 include flow/layout.mk
 include flow/backend.mk
+include flow/handoff.mk
 include tb/bench.mk
 include model/model.mk
 include checks/own.mk
