@@ -176,7 +176,9 @@ The grant rules are:
 - An input is eligible when its count is below its cap and it was not granted
   in the previous seven cycles.
 - A grant needs a bank with a free slot whose write window is clear of other
-  writes and of reads. Which bank and slot are used is free.
+  writes and of reads. Of the banks that qualify, the one that held the most
+  free slots in the previous cycle is used, the lower bank number among
+  equals. Which slot of that bank is used is free.
 - A request is uncontended when the input is eligible, a bank is available and
   no eligible requester lies ahead of it in round-robin order. An uncontended
   request sampled in cycle *X* is granted in cycle *X* + 3. Each eligible
@@ -185,7 +187,13 @@ The grant rules are:
 A new write window can overlap at most seven other write windows and two read
 windows, so with ``NUM_BANKS`` at 12 a bank is available in every cycle in
 which no bank is full. That is certain while fewer than 32 cells are held
-(granted, and neither dropped nor finished at the egress).
+(granted, and neither dropped nor finished at the egress). Because each grant
+goes to the emptiest bank that qualifies, the free slots stay spread over the
+banks whatever the order of arrival. After one input alone has filled 288 of
+the 384 slots with the egress stalled, seven inputs at full rate are still
+granted seven cells in every eight cycles until 32 slots remain free. A pick
+of the lowest-numbered bank would instead leave the free slots in three
+banks, and so limit those seven inputs to three cells in eight cycles.
 
 Cell stream
 -----------

@@ -89,9 +89,9 @@ Cycles are counted from cycle *G*, in which ``row_gnt[i]`` is high at the pin.
        no grant to input *i* in cycles *G* - 7 to *G* - 2".
    * - *G* - 1
      - Allocation. Eligibility is masked by the grant register, the
-       round-robin pick is made among eligible requesters, a bank is picked
-       among the available ones, and the slot is that bank's registered
-       next-free slot.
+       round-robin pick is made among eligible requesters, the available
+       bank ranked first by free slots is picked, and the slot is that bank's
+       registered next-free slot.
    * - *G*
      - The grant register drives ``row_gnt[i]`` for one cycle. The slot leaves
        the free bitmap and ``count[i]`` rises at the end of the cycle.
@@ -116,6 +116,14 @@ bitmap and the next-free slot of a bank need not be recomputed within one
 cycle, because a bank is granted at most once in eight cycles. For a similar
 reason the eligibility register may use a count that lags the grants, because
 an input granted in the last seven cycles is not eligible anyway.
+
+The bank ranking is also kept out of the loop. Each bank keeps a count of its
+free slots beside its bitmap, and every pair of banks is compared a cycle
+ahead into a register of 66 bits (bank *c* ranks ahead of bank *b* when it has
+more free slots, or as many and a lower number). In the loop a bank is picked
+when it is available and no available bank ranks ahead of it, which is one
+level of masking. The ranking lags the grants by a cycle, like the bitmap it
+is counted from, and a bank just granted is blocked for eight cycles anyway.
 
 Splitting the spacing rule between the eligibility register (cycles *G* - 7 to
 *G* - 2) and the grant register (cycle *G* - 1) lets a lone requester be
@@ -199,6 +207,16 @@ six writes, so nine banks always leave one clear bank. With a grant in each
 cycle (eight or more requesters) they are at most seven writes, which needs ten
 banks. Both figures assume that the clear bank has a free slot, which is
 certain while fewer than 32 cells are held.
+
+Which clear bank takes the cell matters once the pool fills. Taken in fixed
+order, the banks fill one after another. One input that sends 288 cells
+while the egress is stalled then fills banks 0 to 8, and the 96 free slots
+lie in banks 9 to 11, each of which takes one cell in eight cycles. Seven
+inputs that then start at full rate are granted three cells in eight cycles,
+not seven. The allocator therefore picks the clear bank with the most free
+slots, which keeps the free slots spread over all twelve banks. In the same
+case every bank keeps eight free slots after the prefill, and the seven
+inputs are granted seven cells in eight cycles until 32 slots remain free.
 
 Trial synthesis at 9 to 12 banks (run 001) put twelve banks nearest the planned
 48,000 cells, at 48,511, so ``NUM_BANKS`` is 12 and the pool holds 384 cells.

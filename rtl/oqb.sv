@@ -41,6 +41,7 @@ module oqb #(
   logic [NUM_ROWS-1:0]                 gnt_sel;
   logic [NUM_BANKS-1:0]                has_free;
   logic [NUM_BANKS-1:0][SLOT_W-1:0]    next_slot;
+  logic [NUM_BANKS-1:0][SLOT_W:0]      free_count;
   logic                                gnt_valid;
   logic [ROW_W-1:0]                    gnt_row;
   logic [NUM_BANKS-1:0]                gnt_bank_sel;
@@ -117,6 +118,7 @@ module oqb #(
     .under_cap    (under_cap),
     .has_free     (has_free),
     .next_slot    (next_slot),
+    .free_count   (free_count),
     .read_choice  (choose),
     .read_bank    (choose_bank_sel),
     .row_gnt      (row_gnt),
@@ -196,6 +198,7 @@ module oqb #(
     .reads_open       (reads_open),
     .has_free         (has_free),
     .next_slot        (next_slot),
+    .free_count       (free_count),
     .nonempty         (nonempty),
     .head_ptr         (head_ptr),
     .head_control     (head_control),

@@ -1,6 +1,7 @@
 module oqb_alloc #(
   parameter int NUM_BANKS = oqb_pkg::NUM_BANKS,
-  localparam int BANK_W = $clog2(NUM_BANKS)
+  localparam int BANK_W = $clog2(NUM_BANKS),
+  localparam int PAIRS = NUM_BANKS * (NUM_BANKS - 1) / 2
 ) (
   input  logic                                      clk,
   input  logic                                      rst,
@@ -11,6 +12,7 @@ module oqb_alloc #(
 
   input  logic [NUM_BANKS-1:0]                      has_free,
   input  logic [NUM_BANKS-1:0][oqb_pkg::SLOT_W-1:0] next_slot,
+  input  logic [NUM_BANKS-1:0][oqb_pkg::SLOT_W:0]   free_count,
 
   input  logic                                      read_choice,
   input  logic [NUM_BANKS-1:0]                      read_bank,
@@ -34,6 +36,7 @@ module oqb_alloc #(
   logic [NUM_BANKS-1:0][2:0]         write_busy;
   logic [NUM_BANKS-1:0][3:0]         read_busy;
   logic [NUM_BANKS-1:0]              blocked;
+  logic [PAIRS-1:0]                  fuller_q;
 
   logic [NUM_ROWS-1:0]               eligible;
   logic [NUM_ROWS-1:0]               upper;
@@ -43,6 +46,7 @@ module oqb_alloc #(
   logic [NUM_ROWS-1:1]               higher_next;
   logic [ROW_W-1:0]                  pick_row;
   logic [NUM_BANKS-1:0]              available;
+  logic [NUM_BANKS-1:0][NUM_BANKS-1:0] ahead;
   logic [NUM_BANKS-1:0]              bank_pick;
   logic [BANK_W-1:0]                 bank_index;
   logic [SLOT_W-1:0]                 slot;
@@ -117,12 +121,38 @@ module oqb_alloc #(
     end
   end
 
+  // bank ranking
+  // Each pair of banks is compared a cycle ahead, so the pick below only masks. The free
+  // counts are those from which has_free was taken, and ties go to the lower bank.
+  function automatic int pair(int upper_bank, int lower_bank);
+    return upper_bank * (upper_bank - 1) / 2 + lower_bank;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int b = 1; b < NUM_BANKS; b++) begin
+      for (int c = 0; c < b; c++) begin
+        fuller_q[pair(b, c)] <= free_count[c] >= free_count[b];
+      end
+    end
+  end
+
   always_comb begin
-    logic seen;
-    seen = 1'b0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      bank_pick[b] = available[b] && !seen;
-      seen = seen || available[b];
+      for (int c = 0; c < NUM_BANKS; c++) begin
+        if (c < b) begin
+          ahead[b][c] = fuller_q[pair(b, c)];
+        end else if (c > b) begin
+          ahead[b][c] = !fuller_q[pair(c, b)];
+        end else begin
+          ahead[b][c] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      bank_pick[b] = available[b] && ((available & ahead[b]) == '0);
     end
   end
 
@@ -219,6 +249,9 @@ module oqb_alloc #(
                        $past(row_gnt[i], 7)))
       else $error("input %0d granted twice within eight cycles", i);
   end
+
+  assert property (@(posedge clk) disable iff (rst_any) $onehot0(bank_pick))
+    else $error("two banks picked in one cycle");
 
   assert property (@(posedge clk) disable iff (rst_any) $onehot0(read_bank))
     else $error("read reservation names two banks");

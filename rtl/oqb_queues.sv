@@ -28,6 +28,7 @@ module oqb_queues #(
 
   output logic [NUM_BANKS-1:0]                      has_free,
   output logic [NUM_BANKS-1:0][oqb_pkg::SLOT_W-1:0] next_slot,
+  output logic [NUM_BANKS-1:0][oqb_pkg::SLOT_W:0]   free_count,
 
   output logic [oqb_pkg::NUM_ROWS-1:0]              nonempty,
   output logic [PTR_W-1:0]                          head_ptr,
@@ -289,6 +290,18 @@ module oqb_queues #(
     end
   end
 
+  // free slots per bank, kept in step with the bitmaps
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (rst) begin
+        free_count[b] <= (SLOT_W + 1)'(SLOTS);
+      end else begin
+        free_count[b] <= free_count[b] - (SLOT_W + 1)'(gnt_valid && gnt_bank_sel[b])
+                         + (SLOT_W + 1)'(drop_bank[b]) + (SLOT_W + 1)'(release_valid && release_bank_sel[b]);
+      end
+    end
+  end
+
   // next free slot
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -308,6 +321,11 @@ module oqb_queues #(
   end
 
   // invariants
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_free_count
+    assert property (@(posedge clk) disable iff (rst_any) free_count[b] == (SLOT_W + 1)'($countones(free[b])))
+      else $error("free count of bank %0d is %0d, its bitmap holds %0d", b, free_count[b], $countones(free[b]));
+  end
+
   // Every slot is free, in a write window, in a queue or being read, so the four add up to
   // the pool. Slots of the grant register still count as free.
   logic [15:0] owned;
