@@ -12,6 +12,7 @@ include flow/layout.mk
 include flow/backend.mk
 include flow/handoff.mk
 include tb/bench.mk
+include tb/columns.mk
 include model/model.mk
 include checks/own.mk
 include checks/checks.mk
@@ -35,7 +36,7 @@ check-scan-placed: $(LAYOUT_DIR)/3_place.v
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(LAYOUT_DIR)/3_place.v
 
 # every landing: sources, the flow through placement, equivalence and the own checks
-CI_STEPS := model-test ci-signoff place check-floorplan check-floorplan-selftest check-vt-placed \
+CI_STEPS := model-test columns columns-sim ci-signoff place check-floorplan check-floorplan-selftest check-vt-placed \
 	check-vt-selftest equivalence early check-scan-placed check-scan-selftest check-reset-x check-reset-x-selftest
 
 ci:
