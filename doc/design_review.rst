@@ -1,11 +1,10 @@
 Design review
 =============
 
-Before design work the plan was reviewed against the specification's targets
-by reviewers who had no part in writing it. They worked concrete cases through
-the write and read pipelines, the bank count, reset, the floorplan and the
-timing budgets. Every finding below was confirmed and the Design plan was
-changed to fix it. The last column names the assertion, testbench run, model
+Before design work the plan was reviewed against the specification's targets,
+independently of its writing, by working concrete cases through the write and
+read pipelines, the bank count, reset, the floorplan and the timing budgets.
+Every finding below was confirmed and the Design plan was changed to fix it. The last column names the assertion, testbench run, model
 or layout check that covers it. Assertions in the RTL are checked in every
 run, and the testbench checks the spacing and latency of every grant and the
 payload of every cell in every run.

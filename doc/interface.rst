@@ -176,9 +176,9 @@ The grant rules are:
 - An input is eligible when its count is below its cap and it was not granted
   in the previous seven cycles.
 - A grant needs a bank with a free slot whose write window is clear of other
-  writes and of reads. Of the banks that qualify, the one that held the most
-  free slots in the previous cycle is used, the lower bank number among
-  equals. Which slot of that bank is used is free.
+  writes and of reads. Which bank and slot are used is not seen at the
+  pins, but the choice must keep the free slots spread over the banks (see
+  below).
 - A request is uncontended when the input is eligible, a bank is available and
   no eligible requester lies ahead of it in round-robin order. An uncontended
   request sampled in cycle *X* is granted in cycle *X* + 3. Each eligible
@@ -187,13 +187,12 @@ The grant rules are:
 A new write window can overlap at most seven other write windows and two read
 windows, so with ``NUM_BANKS`` at 12 a bank is available in every cycle in
 which no bank is full. That is certain while fewer than 32 cells are held
-(granted, and neither dropped nor finished at the egress). Because each grant
-goes to the emptiest bank that qualifies, the free slots stay spread over the
-banks whatever the order of arrival. After one input alone has filled 288 of
-the 384 slots with the egress stalled, seven inputs at full rate are still
-granted seven cells in every eight cycles until 32 slots remain free. A pick
-of the lowest-numbered bank would instead leave the free slots in three
-banks, and so limit those seven inputs to three cells in eight cycles.
+(granted, and neither dropped nor finished at the egress). The fill rate must
+also hold when the pool is filled unevenly. After one input alone has filled
+288 of the 384 slots with the egress stalled, seven inputs that then request
+at full rate are granted seven cells in every eight cycles until 32 slots
+remain free. The Design plan (Write path) gives the bank choice that meets
+this.
 
 Cell stream
 -----------
@@ -393,7 +392,8 @@ edge after *a* that samples it high. The block is in reset in cycles *a* + 2 to
 - Every control register takes its reset value at the end of each cycle of
   reset. Data registers (row capture, write data, read data, egress FIFO
   entries and cell links) have no reset and are never read before they are
-  written.
+  written. The bank ranking has no reset either, because it is loaded from
+  the reset free counts during reset.
 - In cycle *a* + 2 a grant already in the grant register is still driven, and a
   beat already in the egress stream register is still presented and may be
   taken. Both are low from cycle *a* + 3.

@@ -122,8 +122,13 @@ free slots beside its bitmap, and every pair of banks is compared a cycle
 ahead into a register of 66 bits (bank *c* ranks ahead of bank *b* when it has
 more free slots, or as many and a lower number). In the loop a bank is picked
 when it is available and no available bank ranks ahead of it, which is one
-level of masking. The ranking lags the grants by a cycle, like the bitmap it
-is counted from, and a bank just granted is blocked for eight cycles anyway.
+level of masking. The ranking used in an allocation is taken from the bitmap
+as it stood in the cycle before, which is also where ``has_free`` comes from.
+It therefore misses the grants of the two allocations before, whose banks are
+blocked anyway. A drop and a read can never free a slot of one bank in the
+same cycle, because a drop at the end of *C* + 19 needs an allocation in
+*C* + 7, which the read reservation blocks. A count still changes by at most
+one a cycle, but the counter takes all three events to match its bitmap.
 
 Splitting the spacing rule between the eligibility register (cycles *G* - 7 to
 *G* - 2) and the grant register (cycle *G* - 1) lets a lone requester be
@@ -277,6 +282,9 @@ reset of their own: the capture registers, the write data registers, the read
 data registers, the egress FIFO entries, the link table with its control
 flags, the head and tail pointers, and the row, bank and slot fields that
 travel with a grant or a read. None of them is read before it is written.
+The bank ranking is not reset either. It is loaded from the free counts,
+which are reset, in every cycle of the internal reset, and no allocation is
+made until the second cycle after it.
 
 In ``test_mode`` the synchronizer and counter are bypassed and ``rst_n`` acts
 directly. The reset timing at the pins is given in the Interface
@@ -403,7 +411,7 @@ Signals use M1 to M7, and M8 and M9 carry power only. The grid is:
      - Rails
    * - M5
      - 0.12 um
-     - 10.8 um
+     - 5.4 um
      - Straps to the rails
    * - M6
      - 0.288 um
@@ -435,6 +443,15 @@ Static IR drop is at most 2% per rail at the typical supply of 0.7 V, which is
 14 mV on VDD and on VSS. Each SRAM is counted at 2.5 mW, which is 3.6 mA at
 0.7 V, so the twelve macros draw 43 mA. The standard-cell current comes from
 the power of the workload run.
+
+The M9 straps are the block's supply pins over their whole length, since the
+chip's mesh can land on them anywhere. With pins only at the die's top and
+bottom edges the core was fed along the thin M9 straps, and run 005 measured
+8.4% on VDD and 7.8% on VSS. The rails are what remains. An M2 rail is
+0.018 um wide and has about 46 ohm per um, so a cell's drop grows with its
+distance to the next M5 strap. At a 10.8 um pitch the worst cells, in a bank
+channel with a single strap, were 10 um from it. Halving the pitch to 5.4 um
+puts every cell within 2.7 um of a strap and takes about 2% of the M5 tracks.
 
 Well taps are placed every 25 um in each row, inside the kit's rule of 30 um,
 and at both ends of every row, with the rows cut around the bank halos.
@@ -630,4 +647,10 @@ the frozen RTL with the committed constraints gives 47,760 cells, of which
 12,894 are flops and 80 are clock gates (run 004), and the 50% starting
 utilization then gives a die of 229.23 um x 152.82 um. From here on an RTL
 change needs a reason from a report, a review or a failing test.
+
+One change has been made since, for a case of the second review (Design
+review): the allocator grants the available bank with the most free slots
+(commit 1c0cbd1). The freeze moved to that commit. Its synthesis gives
+48,134 cells, of which 13,032 are flops, and the die grows to
+230.04 um x 153.36 um.
 

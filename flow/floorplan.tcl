@@ -129,7 +129,7 @@ if {$upper_band < $::env(EGRESS_BAND)} {
   error "floorplan: only [format %.1f $upper_band] um left above the banks"
 }
 
-# the lower pairs sit under the outer channels first, which leaves the centre free for egress
+# a lower row with fewer pairs takes the outer channels first and leaves the centre to egress
 set outer_first {}
 for {set left 0; set right [expr {$upper_pairs - 1}]} {$left <= $right} {incr left; incr right -1} {
   lappend outer_first $left

@@ -14,7 +14,7 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 5.4
