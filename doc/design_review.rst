@@ -138,10 +138,91 @@ its beats ended) are checked by ``+test=ordering``, which sweeps the start
 of one row against another across both cases and streams cells for another
 column around this column's cells.
 
-Two changes were made after the review and have not had an independent
-review of their own. The bank count rose from the plan's ten to twelve, the
-top of the range that the requirements accept, after trial synthesis
-(run 001). The request and grant pins moved from the centre of the top edge
-into each row's own pin group, in ingress-port order, so that every row's
-pins stay together; the grant path to the outermost pins is timed within
-its budget.
+Second review
+-------------
+
+A second reading of the plan against the requirements raised two cases. Each
+was turned into a check and run on the design as it then stood (commit
+23f0c1e).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - No.
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - S1
+     - An ingress port is granted cell 1 by column A in cycle 0, so cell 1
+       is on its row in cycles 1 to 8. The port raises its request for
+       cell 2 to column B in cycle 1. B, which cannot see A's grant, grants
+       in cycle 4 and takes the end of cell 1 for cell 2.
+     - Already handled
+     - The Interface specification (Request and grant) lets a port raise a
+       request to another column no earlier than *G* + 5, so that no other
+       column can grant it before *G* + 8. The design needs no change.
+     - ``make columns``: two blocks on shared rows, ports that switch
+       columns at *G* + 5 and later, 2,179 cells delivered once, whole and
+       in order. The same ports requesting at *G* + 1 lose cells, and the
+       target passes only if they do. Message model with two columns
+       (``make model``): ``messages_ports`` passes at *G* + 5, and
+       ``messages_early`` must and does fail at *G* + 1.
+   * - S2
+     - With the lowest-numbered available bank taken, one input that fills
+       288 slots while the egress is stalled fills banks 0 to 8. Seven
+       inputs that then start are limited to the three banks with free
+       slots, three cells in eight cycles.
+     - Fixed
+     - The allocator takes the available bank with the most free slots,
+       from a ranking registered a cycle ahead of the allocation loop
+       (commit 1c0cbd1). The Interface specification states the fill rate
+       after such a prefill.
+     - ``+test=pool_full``: 7.00 grants per eight cycles after the prefill,
+       checked to be at least 7 (3.15, and a failure, at 23f0c1e). Reference
+       model tests of the same case under both picks (7.00 and 3.14), and
+       the pipeline model with the same pick.
+
+Later changes
+-------------
+
+Three changes came after the first review and were reviewed afterwards in
+the same way, by cases worked through the RTL and the documents and by short
+runs. The bank count rose from the plan's ten to twelve, the top of the range
+that the requirements accept, after trial synthesis (run 001). The request
+and grant pins moved from the centre of the top edge into each row's own pin
+group, in ingress-port order, so that every row's pins stay together. The
+bank pick of S2 came last. No case broke a requirement. The minor findings
+and their outcome are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Finding
+     - Outcome
+   * - The specification named the bank pick by a cycle that the pins do
+       not show, and the plan gave the ranking's lag as one cycle where it
+       misses the grants of the two allocations before.
+     - The specification states the fill rate instead, and the plan gives
+       the lag and why the blocked banks make it harmless.
+   * - The ranking register has no reset.
+     - It is loaded from the reset free counts during reset, before the
+       first allocation. The plan and the specification list it with the
+       registers that have no reset.
+   * - A drop and a read release could, as written, meet in one bank's
+       free count.
+     - They cannot meet, since the read reservation blocks the allocation
+       that such a drop needs. The plan says so. The counter still takes
+       all three events, and an assertion compares it with its bitmap in
+       every run.
+   * - The plan placed the grant pick near the centre of the top band, at
+       most 112 um from the outermost grant pin.
+     - Placement puts it left of centre. The plan gives the measured
+       distance, and the output budget of ``row_gnt`` holds (sign-off
+       slack).
+   * - A floorplan comment still described a lower row of banks with a
+       free centre.
+     - Reworded for both cases. At twelve banks both rows are full.
+

@@ -8,8 +8,8 @@ ends. Every instance is placed in R0, so that the row pins keep ascending
 ingress order from the left and the egress pins stay on the bottom edge.
 Ports, cell format and protocol are given in the Interface specification.
 
-The block is 229.23 um wide and 152.82 um tall, with a core of 225.13 um by
-148.50 um. The Design plan (Floorplan) derives both.
+The block is 230.04 um wide and 153.36 um tall, with a core of 225.94 um by
+149.04 um. The Design plan (Floorplan) derives both.
 
 Pins
 ----
@@ -21,11 +21,11 @@ Pins
    * - Edge
      - Pins
    * - Top
-     - 1,120 pins in sixteen row groups of equal width (14.07 um), in
+     - 1,120 pins in sixteen row groups of equal width (14.12 um), in
        ingress-port order, row 0 at the left. Each group holds its row's
        ``row_req``, ``row_gnt``, ``row_valid``, ``row_start``, ``row_end``
        and ``row_class`` pins and then its 64 ``row_data`` bits. The pins
-       alternate between M5 and M7, 0.201 um apart on average.
+       alternate between M5 and M7, 0.202 um apart on average.
    * - Bottom
      - ``eg_data``, ``eg_valid``, ``eg_start``, ``eg_end``, ``eg_class`` and
        ``eg_ready`` at the centre, 0.288 um apart. ``clk``, ``rst_n``,
@@ -36,7 +36,7 @@ Pins
      - None
 
 The request and grant of a row sit in that row's group, next to its data, so
-a row's whole interface is within 14.07 um along the edge. The exact pin
+a row's whole interface is within 14.12 um along the edge. The exact pin
 positions are those of the LEF view. Signals inside the block use M1 to M7
 and its supply mesh uses M8 and M9, so no top-level route can cross the block.
 The supply pins are on M9.
@@ -111,7 +111,7 @@ behaviour is given in the Interface specification (Reset).
 In function ``test_mode`` and ``scan_en`` are tied low. For scan shift,
 ``test_mode`` is held high, which selects ``scan_clk`` (100 MHz, asynchronous
 to ``clk``) and bypasses the reset synchronizer so that ``rst_n`` acts
-directly. Each instance has eight chains of 1,611 or 1,612 flops from
+directly. Each instance has eight chains of 1,629 flops from
 ``scan_in[7:0]`` to ``scan_out[7:0]``, so the sixteen columns give 128 chains.
 In shift mode all ports are timed against ``scan_clk`` with 4 ns of input and
 output delay.
@@ -133,7 +133,8 @@ chip's leakage budget.
 Hand-off views
 --------------
 
-The views are built from the routed database.
+``make handoff`` builds the views from the routed database into
+``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -146,15 +147,17 @@ The views are built from the routed database.
    * - LEF
      - Abstract with pins, M1 to M7 obstructions and the M9 supply pins
    * - Liberty
-     - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), one file
-       per corner
+     - Timing models at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C), one
+       file per corner, each written in a session that holds only its own
+       corner
    * - Netlist
      - Final Verilog netlist with scan chains stitched
    * - SPEF
      - Extracted parasitics of the routed block
    * - SDC
-     - Constraints of the ``func`` and ``shift`` modes with the port budgets
-       above
+     - Constraints of the ``func`` mode with the port budgets above, as
+       resolved on the routed clock tree, without the stand-in input
+       drivers. The ``shift`` mode is ``constraints/shift.sdc``.
 
 The Liberty arcs are taken from the ``clk`` pin and include the block's
 clock insertion delay. The SRAM figures inside the block rest on a

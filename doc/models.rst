@@ -5,10 +5,10 @@ Three models of the block were written from the Interface specification and
 the Design plan before the RTL. A Python reference model gives the behaviour at
 the pins, cycle by cycle, and answers the bank count question of the Design
 review (R4). Two Murphi models are checked exhaustively with Rumur. The message
-model covers request, grant and cell stream between two ingress ports and the
-block. The pipeline model covers the allocator, the queues and the reader with
-all their tables. Together they check slot ownership, data, per-source order
-and deadlock.
+model covers request, grant and cell stream between ingress ports and two
+egress columns. The pipeline model covers the allocator, the queues and the
+reader with all their tables. Together they check slot ownership, data,
+per-source order and deadlock.
 
 .. list-table::
    :header-rows: 1
@@ -21,10 +21,13 @@ and deadlock.
    * - ``python3 model/oqb_model.py --banks 8 9 10 11 12``
      - Seven inputs at full rate against a full-rate egress, one line per bank
        count
+   * - ``python3 model/oqb_model.py --banks 12 --prefill 288``
+     - One input writes 288 cells with ``eg_ready`` low, then seven inputs at
+       full rate fill the pool until 32 slots are free (``--free-left``)
    * - ``make model``
-     - The message model and three runs of the pipeline model, each on two
-       threads and stopped after five minutes. Logs and counterexamples are
-       written to ``build/model``.
+     - Three runs of the message model and three of the pipeline model, each
+       stopped after five minutes. Logs and counterexamples are written to
+       ``build/model``.
 
 Reference model
 ---------------
@@ -62,11 +65,17 @@ the same file.
    * - *C* + 15
      - Beat 0 at the egress pins when ``eg_ready`` is high
 
-The allocator takes the available bank with the lowest index and that bank's
-lowest free slot. A slot freed in cycle *t* is in the free bitmap from *t* + 1
-and in the next-free slot register from *t* + 2, when it can be allocated. The egress FIFO credit counts the
-beats in the FIFO and the beats chosen but not yet written into it, and a
-choice needs room for eight beats.
+Among the available banks the allocator takes the one with the most free
+slots, and the lower bank among equal counts. It writes that bank's lowest
+free slot. As in the RTL, the counts that rank the banks are registered from
+the free bitmap in the same cycle as the next-free slot register. A slot freed in cycle *t*
+is in the free bitmap from *t* + 1 and in the next-free slot register and the
+count from *t* + 2, when it can be allocated. A slot taken by a grant leaves
+the bitmap one cycle earlier in the model than in the RTL. This never changes
+a pick, because the granted bank is blocked by its write reservation until
+both have caught up. The egress FIFO credit counts the beats in the FIFO and
+the beats chosen but not yet written into it, and a choice needs room for
+eight beats.
 
 Reset, scan and the exact cycle of each egress beat in the RTL are not modelled.
 The testbench compares the RTL with the specification, not with these
@@ -91,43 +100,78 @@ the first egress beat to the end of the run.
      - Egress beats per cycle
      - Egress payload
    * - 8
-     - 320
-     - 247
-     - 6.18
+     - 368
+     - 281
+     - 6.11
      - 1.000
      - 51.0 Gb/s
    * - 9
-     - 312
-     - 273
+     - 328
+     - 287
      - 7.00
      - 1.000
      - 51.0 Gb/s
    * - 10
-     - 312
-     - 273
+     - 400
+     - 350
      - 7.00
      - 1.000
      - 51.0 Gb/s
    * - 11
-     - 312
-     - 273
+     - 440
+     - 385
      - 7.00
      - 1.000
      - 51.0 Gb/s
    * - 12
-     - 312
-     - 273
+     - 488
+     - 427
      - 7.00
      - 1.000
      - 51.0 Gb/s
 
-Eight banks fill at 6.2 port rates. The reader never waits, so the egress
+Eight banks fill at 6.1 port rates. The reader never waits, so the egress
 stays at the full rate and the whole loss falls on the write side. From nine
-banks on, every input is granted every eight cycles. Because the lowest bank
-is taken first, bank 0 is the first to fill, after about 320 cycles at every
-bank count. With all sixteen inputs at the full rate, nine banks give 7.13
-grants per eight cycles and ten banks give 8.00, a grant in every cycle
-(``--inputs 16 --cycles 1000``).
+banks on, every input is granted every eight cycles. Because each grant goes
+to the bank with the most free slots, the banks fill evenly, and the first
+bank runs out only when the pool is nearly full (at twelve banks in cycle 492,
+with 371 of 384 slots held). With all sixteen inputs at the full rate, nine
+banks give 7.10 grants per eight cycles and ten banks give 8.00, a grant in
+every cycle (``--inputs 16 --cycles 1000``).
+
+The bank pick matters most when the pool is already well filled. In the
+prefill run, row 15 writes 288 cells at the full rate with ``eg_ready`` held
+low, and rows 0 to 6 then request at the full rate. The three cells that fill
+the egress FIFO are read and freed, so 285 cells are held when the seven
+inputs start. Their fill rate is counted in whole groups of eight cycles from
+their first grant until 32 slots are free.
+
+.. list-table:: Seven inputs after a prefill of 288 cells, twelve banks
+   :header-rows: 1
+
+   * - Bank pick
+     - Free slots per bank after the prefill
+     - Cycles measured
+     - Grants
+     - Fill rate (port rates)
+   * - Most free slots
+     - 8 or 9 in every bank
+     - 72
+     - 63
+     - 7.00
+   * - Lowest-numbered available bank
+     - None in banks 0 to 7, 3 in bank 8, 32 in banks 9 to 11
+     - 168
+     - 66
+     - 3.14
+
+With the lowest-numbered pick, a lone input always finds bank 0 clear again
+after eight cycles and fills the banks in order, so that only three banks are
+left for seven writers. With the count pick the lone input spreads its cells
+over all banks, and the seven inputs keep seven grants in every eight cycles
+down to the last free slot (98 grants in 112 cycles with ``--free-left 0``).
+The lowest-numbered figures come from the model with the pick replaced, as
+in ``test_lowest_bank_rule_falls_short_after_prefill``.
 
 Tests
 ~~~~~
@@ -171,31 +215,39 @@ a copy of the model.
    * - Caps, and a new cap from the allocation in *E* + 2
      - ``test_cap_governs_allocations_two_cycles_after_the_command``,
        ``test_count_never_reaches_cap``
+   * - Bank pick, most free slots and the lower bank among equals
+     - ``test_lone_input_spreads_over_banks``
    * - Bank capacity
      - ``test_seven_inputs_fill_at_seven_port_rates``,
        ``test_every_cycle_granted_with_sixteen_inputs``,
-       ``test_eight_banks_fall_short``
+       ``test_eight_banks_fall_short``,
+       ``test_seven_inputs_fill_at_seven_port_rates_after_prefill``,
+       ``test_lowest_bank_rule_falls_short_after_prefill``
 
 Message model
 -------------
 
-``model/oqb_messages.m`` holds two ingress ports, this column and one other
-column. Each port has at most one head cell, for this column or the other
-one, and requests only the column of its head cell. A request is held until it
-is granted. After a grant the port streams eight beats, or none for an unused
-grant, and decides its next head cell by *G* + 4, keeping the old request up
-until it has decided. This column has the request and eligibility registers,
-the grant register with the eight-cycle rule, the round-robin pointer, the
-framing check of each row in the eight cycles after its grant and the link or
-drop in *G* + 11. A bank may be unavailable in any cycle, which stands for the
-pool, the caps and the egress. The other column may grant a port in cycle *t*
-when the port requested it in *t* - 3 and it has not granted that port in the
-last seven cycles.
+``model/oqb_messages.m`` holds two egress columns and one or two ingress
+ports. Each column is the request and grant logic of the block in full: the
+request and eligibility registers, the grant register with the eight-cycle
+rule, the round-robin pointer, the framing check of each row in the eight
+cycles after its grant, and the link or drop in *G* + 11. Each column keeps
+its own grant spacing, so a port granted by one column is at once eligible in
+the other. The bank of each column may be unavailable in any cycle, which
+stands for the pool, the caps and the egress.
 
-Every beat carries checker fields that name the column it was streamed for,
-whether the port meant it as a good cell, and the parity of the cell's number
-among the port's good cells. A message that its receiver does not expect is an
-error.
+A port has at most one head cell, for either column, and requests only the
+column of its head cell. A request is held until it is granted. The port
+drives eight beats from *G* + 1, or none for an unused grant. It decides its
+next head cell in the cycle of the grant or in one of the four after it, and
+keeps the old request up until it has decided. A request to the other column
+is raised no earlier than *G* + ``SWITCH_AFTER``, which is 5 as in the
+Interface specification.
+
+Every beat carries checker fields that name the column the cell was streamed
+for, whether the port sent it as a good cell, and the parity of the cell's
+number among the good cells of that port for that column. A message that its
+receiver does not expect is an error.
 
 .. list-table::
    :header-rows: 1
@@ -203,24 +255,26 @@ error.
 
    * - Message
      - Error when
-   * - Grant from this column
-     - The port has no head cell for this column, or is still streaming
-   * - Grant from the other column
-     - The port has no head cell for it, is still streaming, or is granted by
-       both columns in one cycle
+   * - Grant
+     - The port has no head cell for that column, or both columns grant it in
+       one cycle, or the column grants it while still capturing its row
    * - Request pins
      - A port requests two columns
+   * - Row beat in the eight cycles after a grant
+     - The beat belongs to a cell streamed for the other column
    * - Link in *G* + 11
-     - The cell was faulty, was streamed for the other column, or is out of
-       order
+     - The cell was faulty, or its parity shows a cell missed, repeated or
+       out of order
    * - Drop in *G* + 11
      - The cell was good
 
-Port 1 may send every fault of the drop rules: an unused grant, ``row_valid``
-low on beat 3, no ``row_start`` on beat 0, ``row_end`` on beat 6 instead of
-beat 7, and a header for another slice. Port 0 sends good cells only, since
-the framing check is the same for every row. The liveness property states that
-from every state each request for this column can still be served.
+A lost cell is a good cell dropped, a corrupted one shows as a foreign beat or
+a faulty cell linked, and a duplicated or reordered one fails the parity. The
+last port may send every fault of the drop rules: an unused grant,
+``row_valid`` low on beat 3, no ``row_start`` on beat 0, ``row_end`` on beat 6
+instead of beat 7, and a header for another slice. The liveness property
+states that from every state a state can be reached in which no port waits
+for a grant, and Rumur also stops on a state without successors.
 
 Pipeline model
 --------------
@@ -246,7 +300,8 @@ beats).
      - Grant pipeline register, capture register per row, writer select and
        slot per bank loaded in *G* + 2, write register per bank, link stage
    * - Free pool
-     - Free bitmap and registered next-free slot per bank
+     - Free bitmap, registered next-free slot per bank, and the registered
+       bank ranking (one bit per pair of banks)
    * - Queues
      - Head, tail and count per input, a link per slot, and the head advance
        pending from a choice in the previous cycle
@@ -294,51 +349,70 @@ one-cell queue chosen while its next cell is linked, a link into a queue
 emptied by the choice one cycle before, a bank granted again for the window
 right after its previous one, a read window that starts right after a write
 window on its bank, a full pool, an eligible input waiting for a bank, and in
-the runs that allow them an unused grant and a full FIFO.
+the runs that allow them an unused grant, a full FIFO, and an available bank
+passed over for a higher one with more free slots. With both inputs
+requesting in every cycle the two banks stay even, so the ranking never
+overrides the lower bank in that run.
 
 Runs
 ~~~~
 
-The pipeline model with every traffic freedom at once does not finish in five
-minutes, so ``make model`` runs it three times with less freedom each time.
-The four runs take about ten minutes in all.
-In the runs without the FIFO credit, the reader may choose in any cycle in
-which the spacing rule allows a choice. That covers every pattern of
-``eg_ready`` and every FIFO level.
+Neither Murphi model finishes in five minutes with every traffic freedom at
+once, so ``make model`` runs each of them several times with less freedom
+each time. The message model with two ports, every fault and free traffic on
+both ports did not finish in ten minutes. Its faults are therefore checked
+with one port, and in the run with two ports port 0 always has a head cell.
+In the pipeline runs without the FIFO credit, the reader may choose in any
+cycle in which the spacing rule allows a choice. That covers every pattern of
+``eg_ready`` and every FIFO level. The six runs take about 13 minutes in all
+on a shared machine under load, and ``pipeline_fifo`` comes within a minute of
+the limit.
 
-.. list-table:: ``make model``, two threads per run
+.. list-table:: ``make model``, two threads per run (one for ``messages_early``)
    :header-rows: 1
-   :widths: 20 34 12 14 10 10
+   :widths: 18 38 14 12 8 10
 
    * - Run
      - Traffic
-     - Unused grants
+     - Faults
      - States
      - Time
      - Result
-   * - ``messages``
-     - Both ports free
-     - Port 1
-     - 3,148,837
-     - 83 s
+   * - ``messages_ports``
+     - Two ports, port 0 always with a head cell, switch in *G* + 5
+     - None
+     - 3,264,783
+     - 162 s
      - Pass
+   * - ``messages_faults``
+     - One port, switch in *G* + 5
+     - Every drop rule
+     - 27,896
+     - 1 s
+     - Pass
+   * - ``messages_early``
+     - One port, switch in *G* + 1
+     - None
+     - 289
+     - 0 s
+     - Fails as expected
    * - ``pipeline_free``
      - Free choice, both inputs request freely
-     - No
-     - 5,048,800
-     - 159 s
+     - None
+     - 5,050,776
+     - 193 s
      - Pass
    * - ``pipeline_drops``
      - Free choice, input 0 requests in every cycle, input 1 freely
-     - Yes
-     - 3,166,484
-     - 84 s
+     - Unused grants
+     - 3,167,686
+     - 101 s
      - Pass
    * - ``pipeline_fifo``
      - FIFO credit with free ``eg_ready``, both inputs request in every cycle
-     - Yes
+     - Unused grants
      - 5,391,023
-     - 211 s
+     - 268 s
      - Pass
 
 To see that the checks can fail, the pipeline model was run once each with a
@@ -370,6 +444,10 @@ specification and the Design plan leave open or state only in part.
      - A port granted in cycle *G* raises a request to any other column no
        earlier than *G* + 5, so that the other grant comes no earlier than
        *G* + 8 and its beats start after the last beat of the first cell
+   * - Grant while streaming
+     - A port drives every granted cell in the eight cycles after its grant,
+       so a grant that comes while it still streams takes the row over. Under
+       the switching rule this never happens.
    * - Request held
      - A request is held until it is granted. A port that lowers a request
        without a grant can still be granted in the next two cycles.
@@ -386,7 +464,9 @@ specification and the Design plan leave open or state only in part.
        choice, which blocks the allocations of *C* + 1 to *C* + 15. A bank is
        available when both counters are zero and it has a next-free slot.
    * - Bank and slot
-     - The available bank with the lowest index, and its lowest free slot
+     - The available bank with the most free slots, counted from the bitmap
+       at the start of the previous cycle like the next-free slot, and the
+       lower bank among equal counts. The slot is the bank's lowest free slot.
    * - Reader
      - At most one choice in eight cycles, which also lets the head advance
        finish before the queue can be chosen again
@@ -401,7 +481,7 @@ Counterexamples
 
 Each counterexample below was found on a model that followed a reading the
 documents allowed before the rule above was fixed. Cycles count from the first
-cycle after reset.
+cycle after reset. The column switch is kept as the run ``messages_early``.
 
 .. list-table::
    :header-rows: 1
@@ -424,22 +504,54 @@ cycle after reset.
        before the link (23 and 24). Both cells must leave in order. The
        testbench run ``+test=ordering`` sweeps row 0's start over ten cycles,
        which covers both cases on the RTL.
-   * - Message, column switch without the *G* + 5 rule
-     - Port 1 requests this column in cycle 1, is granted in 4 and streams in
-       5 to 12. Its next cell is for the other column, and it raises that
-       request in 6. The other column grants in 9, so both cells would need
-       the row in cycles 10 to 12.
+   * - Message, request to another column in *G* + 1
+     - Port 0 is granted by column 0 in cycle 4 and requests column 1 in 5.
+       Column 1 grants in 8, while the cell for column 0 is still on the row
+       (trace below).
      - A port streams a cell for another column from *G* + 9, right after a
        cell for this column, and in a second run the reverse. The block must
        link its own cell and ignore the other (``+test=ordering``).
    * - Message, next cell decided in *G* + 5
-     - Port 0 is granted by the other column in cycle 4 and keeps that request
-       up while it decides. It decides for this column in 9 (*G* + 5), so its
-       request to the other column is still high in 9, and that column grants
-       it again in 12 for a cell it no longer has.
+     - Port 0 is granted by column 0 in cycle 4 and keeps that request up
+       while it decides. It decides for column 1 in 9 (*G* + 5), so its
+       request to column 0 is still high in 9, and column 0 grants it again
+       in 12 for a cell it no longer has.
      - A port lowers its request exactly in *G* + 5 and must not be granted
        in *G* + 8 (``+test=single_input``, and every run, whose ports lower
        their requests in *G* + 5)
+
+The trace of ``messages_early``, abridged to the events that matter, is
+below. The run passes only when it fails on this assertion.
+
+.. list-table:: ``messages_early``, request to another column in *G* + 1
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Event
+   * - 1
+     - ``row_req`` of port 0 to column 0 is high
+   * - 4
+     - Column 0 grants port 0 (*G*). The port decides that its next cell is
+       for column 1.
+   * - 5
+     - Beat 0 for column 0 is on the row. The request to column 1 is high and
+       the request to column 0 low.
+   * - 8
+     - Column 1 grants port 0, which it has not granted before, so its own
+       spacing does not hold the grant back. Column 0 is at beat 3 of its
+       window.
+   * - 9
+     - The port drives beat 0 of the cell for column 1. Column 0 captures it
+       as its beat 4: ``column captures a beat of a cell streamed for another
+       column``.
+
+With the capture check removed, the same run fails at the link in cycle 15
+with ``a good cell is dropped``, since column 0 sees ``row_start`` on its beat
+4. Raising the request in *G* + 2 or *G* + 4 fails in the same way, and in
+*G* + 5 the one-port run passes, so the rule of the Interface specification is
+exactly the bound. These runs and the one with the decision in *G* + 5 were
+each made once by hand and are not part of ``make model``.
 
 What the models leave out
 -------------------------
@@ -453,9 +565,11 @@ What the models leave out
    * - Reference model
      - Reset and scan. The egress timing inside the block is the model's own.
    * - Message model
-     - Caps, the pool and the egress, which are replaced by a bank that may be
-       unavailable in any cycle. Faulty cells on port 0. Control cells,
-       payload values and reset.
+     - More than two columns or ports. Caps, the pool and the egress, which
+       are replaced by a bank per column that may be unavailable in any
+       cycle. Faulty cells together with a second port, and idle cycles of
+       port 0 in the run with two ports. Control cells, payload values and
+       reset.
    * - Pipeline model
      - More than two inputs, banks or slots, and caps above two. The FIFO
        credit in two of the three runs, and in the third any input that pauses

@@ -298,8 +298,8 @@ Synthesis maps to plain flops, which are swapped for their scan twins after
 the floorplan. After a first global placement the flops are split by position
 into eight strips of equal count, left to right, and each chain is stitched
 up the left half of its strip and down the right half in bands of eight rows,
-so that both its ends lie at the bottom edge next to its ports. The 12,894
-flops give chains of 1,611 or 1,612 flops. The first synchronizer stage,
+so that both its ends lie at the bottom edge next to its ports. The 13,032
+flops give eight chains of 1,629 flops. The first synchronizer stage,
 which ``rst_n`` feeds, never ends a chain. ``scan_en`` reaches every scan flop
 and clock gate, so the layout gives it a buffer tree in the design repair
 after placement. A chain can end on a data flop without a reset, so each scan
@@ -315,9 +315,9 @@ Size
 The die is a 3:2 rectangle with the long edge on top, sized for 50% starting
 utilization. The floorplan script measures the synthesized netlist, counting
 every flop at the area of its scan twin, since the swap comes later. At twelve
-banks it finds 8,271 um2 of standard cells and 8,427 um2 of macros
-(12 x 16.72 x 42 um) in the netlist of run 004, so the core needs
-33,396 um2.
+banks it finds 8,394 um2 of standard cells and 8,427 um2 of macros
+(12 x 16.72 x 42 um) in the netlist of run 007, so the core needs
+33,641 um2.
 
 The core is made of whole rows (0.27 um) and sites (0.054 um), and the die
 adds a margin of 2 um on each side, rounded up to the site and row grid
@@ -330,11 +330,11 @@ core area nearest the target:
    * - Item
      - Value
    * - Core
-     - 225.13 um x 148.50 um (550 rows), 33,432 um2
+     - 225.94 um x 149.04 um (552 rows), 33,674 um2
    * - Die
-     - 229.23 um x 152.82 um
+     - 230.04 um x 153.36 um
    * - Starting utilization
-     - 49.95% (run 004)
+     - 49.95% (run 007)
 
 Banks and channels
 ~~~~~~~~~~~~~~~~~~
@@ -374,16 +374,17 @@ Pins
 ~~~~
 
 The 1,120 row pins take the top edge, in sixteen groups of equal width
-(14.07 um) in ingress-port order, row 0 at the left. Each group holds its
+(14.12 um) in ingress-port order, row 0 at the left. Each group holds its
 row's ``row_req``, ``row_gnt``, ``row_valid``, ``row_start``, ``row_end`` and
 ``row_class`` and then its 64 ``row_data`` bits. The pins alternate between M5
-and M7 and lie 0.201 um apart on average (225.13 um over 1,120 pins), so pins
+and M7 and lie 0.202 um apart on average (225.94 um over 1,120 pins), so pins
 on one layer are about 0.40 um apart.
 
 Each row's request and grant stand in that row's group, so the whole top edge
-keeps ingress-port order. The grant pick combines all sixteen rows and so
-sits near the centre of the band, and the wire from it to the outermost grant
-pins is up to about half the core width (112 um). The pin register can sit
+keeps ingress-port order. The grant pick combines all sixteen rows, and
+placement puts it left of the centre of the band (its registers lie between
+x = 56 um and 135 um in run 007), so the wire from it to the outermost grant
+pin is up to about 130 um. The pin register can sit
 anywhere along that wire. The part before it belongs to the allocation cycle
 (1,141 ps), and the part after it to the 376 ps output budget of ``row_gnt``,
 which is timed like every other port path.
@@ -609,8 +610,8 @@ The Interface specification and a Python reference model
 with ``make model``, outside CI, before the allocator and queue RTL is
 written:
 
-- A message model of request, grant and cell stream between two ingress ports
-  and the block, in which a message that a state does not expect is an error.
+- A message model of request, grant and cell stream between ingress ports and
+  two columns, in which a message that a state does not expect is an error.
 - A pipeline model of the allocator, the queues and the reader, cycle by
   cycle, with two inputs and two banks of two slots each, and only the stalls
   and bypasses stated in this document.

@@ -1,29 +1,41 @@
 const
   PORTS: 2;
+  COLUMNS: 2;
   MARKS: 2;
   BEATS: 8;
   RECENT: 5;
-  SWITCH_AFTER: 5;
   DECIDE_BY: 4;
   LINK_DELAY: 3;
-  GRANT_DELAY: 3;
+
+  -- traffic: ports below STEADY_PORTS always have a head cell; with FAULTS
+  -- the last port also sends faulty cells and unused grants
+  STEADY_PORTS: 0;
+  FAULTS: true;
+
+  -- A port granted in cycle G raises a request to another column no earlier
+  -- than G + SWITCH_AFTER. The rule is 5, and at 1 the model must fail.
+  SWITCH_AFTER: 5;
+
+  -- decisions of a port besides a head cell for a column
+  KEEP: COLUMNS;
+  NONE: COLUMNS + 1;
 
 type
   port_t: 0..PORTS-1;
-  port_or_none: 0..PORTS;
+  column_t: 0..COLUMNS-1;
+  dest_t: 0..COLUMNS;         -- COLUMNS names a slice outside the model
+  choice_t: 0..COLUMNS+1;
   mark_t: 0..MARKS-1;
   beat_t: 0..BEATS-1;
-  column_t: enum { OWN, OTHER };
-  phase_t: enum { IDLE, WANT_OWN, WANT_OTHER, DECIDING };
-  decision_t: enum { KEEP, TO_OWN, TO_OTHER, TO_NONE };
+  phase_t: enum { IDLE, WANTING, DECIDING };
   fault_t: enum { GOOD, UNUSED, GAP, NO_START, EARLY_END, BAD_DEST };
 
-  -- what the row carries in one cycle; column, mark and intact are
-  -- checker fields that travel with the beat
+  -- what a row carries in one cycle; column, mark and intact are checker
+  -- fields that travel with the beat
   beat_msg_t: record
     start: boolean;
     last: boolean;
-    dest_ok: boolean;
+    dest: dest_t;
     column: column_t;
     mark: mark_t;
     intact: boolean;
@@ -36,414 +48,385 @@ type
     beat: beat_t;
   end;
 
-  check_t: record
+  port_state_t: record
+    phase: phase_t;
+    want: column_t;
+    previous: column_t;
+    since: 1..DECIDE_BY;
+    req: array[column_t] of boolean;
+    stream: stream_t;
+    next_mark: array[column_t] of mark_t;
+  end;
+
+  window_t: record
     beat: beat_t;
     good: boolean;
-    column: column_t;
     mark: mark_t;
     intact: boolean;
   end;
 
-  decide_t: record
+  link_t: record
     wait: 1..LINK_DELAY;
     good: boolean;
-    column: column_t;
     mark: mark_t;
     intact: boolean;
+  end;
+
+  column_state_t: record
+    request: array[port_t] of boolean;
+    eligible: array[port_t] of boolean;
+    recent: array[port_t] of 1..RECENT;
+    grant: port_t;
+    pointer: port_t;
+    window: array[port_t] of window_t;
+    linking: array[port_t] of link_t;
+    expect_mark: array[port_t] of mark_t;
   end;
 
 var
-  -- ingress ports
-  phase: array[port_t] of phase_t;
-  previous: array[port_t] of column_t;
-  req_own: array[port_t] of boolean;
-  req_other: array[port_t] of boolean;
-  since_grant: array[port_t] of 1..BEATS;
-  stream: array[port_t] of stream_t;
-  next_mark: array[port_t] of mark_t;
-
-  -- the other column, reduced to the age of the request it may grant
-  other_pin: array[port_t] of array[1..GRANT_DELAY] of boolean;
-
-  -- this column
-  request: array[port_t] of boolean;
-  eligible: array[port_t] of boolean;
-  recent: array[port_t] of 1..RECENT;
-  grant: port_t;
-  grant_pointer: port_t;
-  window: array[port_t] of check_t;
-  deciding: array[port_t] of decide_t;
-
-  -- checker state
-  expect_mark: array[port_t] of mark_t;
+  ports: array[port_t] of port_state_t;
+  columns: array[column_t] of column_state_t;
 
   -- head-cell decisions of the ports for the coming cycle
   decided: boolean;
-  decision: array[port_t] of decision_t;
+  decision: array[port_t] of choice_t;
+
+function granted(c: column_t; i: port_t): boolean;
+begin
+  if isundefined(columns[c].grant) then
+    return false;
+  end;
+  return columns[c].grant = i;
+end;
+
+function granted_by_any(i: port_t): boolean;
+begin
+  return exists c: column_t do granted(c, i) end;
+end;
+
+function any_eligible(c: column_t): boolean;
+begin
+  return exists i: port_t do columns[c].eligible[i] & !granted(c, i) end;
+end;
+
+-- a port decides while it has no head cell, in the cycle of its grant, or
+-- after it; a granted port decides by G + 4 so that a lowered request is low
+-- by G + 5
+function may_decide(i: port_t; d: choice_t): boolean;
+begin
+  alias p: ports[i] do
+    if i < STEADY_PORTS & (d = NONE | d = KEEP & p.phase = IDLE) then
+      return false;
+    elsif d = KEEP then
+      return p.phase != DECIDING | p.since < DECIDE_BY;
+    elsif p.phase = IDLE then
+      return d != NONE;
+    elsif p.phase = DECIDING then
+      return true;
+    else
+      return granted(p.want, i);
+    end;
+  end;
+end;
 
 function row_beat(i: port_t): beat_msg_t;
 var msg: beat_msg_t;
 begin
   undefine msg;
-  if !isundefined(stream[i].beat) then
-    alias st: stream[i] do
-      if !(st.fault = GAP & st.beat = 3) then
-        msg.start := st.beat = 0 & st.fault != NO_START;
-        msg.last := (st.beat = BEATS-1 & st.fault != EARLY_END) | (st.beat = BEATS-2 & st.fault = EARLY_END);
-        msg.dest_ok := st.column = OWN & st.fault != BAD_DEST;
-        msg.column := st.column;
-        msg.intact := st.fault = GOOD & st.column = OWN;
-        if st.column = OWN & st.fault = GOOD then
-          msg.mark := st.mark;
-        end;
+  alias st: ports[i].stream do
+    if !isundefined(st.beat) & !(st.fault = GAP & st.beat = 3) then
+      msg.start := st.beat = 0 & st.fault != NO_START;
+      msg.last := (st.beat = BEATS-1 & st.fault != EARLY_END) | (st.beat = BEATS-2 & st.fault = EARLY_END);
+      msg.dest := st.fault = BAD_DEST ? COLUMNS : st.column;
+      msg.column := st.column;
+      msg.intact := st.fault = GOOD;
+      if st.fault = GOOD then
+        msg.mark := st.mark;
       end;
     end;
   end;
   return msg;
 end;
 
-function streaming(i: port_t): boolean;
+function last_beat_of(f: fault_t): boolean;
 begin
-  if isundefined(stream[i].beat) then
-    return false;
+  alias st: ports[PORTS-1].stream do
+    if isundefined(st.beat) then
+      return false;
+    end;
+    return st.fault = f & st.beat = BEATS-1;
   end;
-  return stream[i].beat != BEATS-1;
-end;
-
-function own_granted(i: port_t): boolean;
-begin
-  if isundefined(grant) then
-    return false;
-  end;
-  return grant = i;
-end;
-
-function any_eligible(): boolean;
-begin
-  return exists i: port_t do eligible[i] & !own_granted(i) end;
-end;
-
-function other_may_grant(i: port_t): boolean;
-begin
-  if !other_pin[i][GRANT_DELAY] then
-    return false;
-  end;
-  if isundefined(since_grant[i]) then
-    return true;
-  end;
-  return previous[i] = OWN | since_grant[i] = BEATS;
 end;
 
 startstate "reset"
 begin
-  undefine phase;
-  undefine previous;
-  undefine since_grant;
-  undefine stream;
-  undefine recent;
-  undefine grant;
-  undefine window;
-  undefine deciding;
+  undefine ports;
+  undefine columns;
   undefine decision;
   for i: port_t do
-    phase[i] := IDLE;
-    req_own[i] := false;
-    req_other[i] := false;
-    next_mark[i] := 0;
-    expect_mark[i] := 0;
-    for k: 1..GRANT_DELAY do other_pin[i][k] := false; end;
-    request[i] := false;
-    eligible[i] := false;
+    ports[i].phase := IDLE;
+    for c: column_t do
+      ports[i].req[c] := false;
+      ports[i].next_mark[c] := 0;
+    end;
   end;
-  grant_pointer := PORTS-1;
+  for c: column_t do
+    for i: port_t do
+      columns[c].request[i] := false;
+      columns[c].eligible[i] := false;
+      columns[c].expect_mark[i] := 0;
+    end;
+    columns[c].pointer := PORTS-1;
+  end;
   decided := false;
 end;
 
-ruleset decide0: decision_t; decide1: decision_t do
+ruleset decide0: choice_t; decide1: choice_t do
 rule "ports decide"
-  -- a port decides only while it has no head cell or has just been granted,
-  -- and a granted port decides by G + 4 so that a lowered request is low by G + 5
-  !decided &
-  (decide0 = KEEP | phase[0] = IDLE | phase[0] = DECIDING) &
-  (decide1 = KEEP | phase[1] = IDLE | phase[1] = DECIDING) &
-  (decide0 != KEEP | phase[0] != DECIDING | since_grant[0] < DECIDE_BY) &
-  (decide1 != KEEP | phase[1] != DECIDING | since_grant[1] < DECIDE_BY)
+  !decided & may_decide(0, decide0) & (PORTS = 1 ? decide1 = KEEP : may_decide(PORTS-1, decide1))
 ==>
 begin
   decision[0] := decide0;
-  decision[1] := decide1;
+  decision[PORTS-1] := PORTS = 1 ? decide0 : decide1;
   decided := true;
 end;
 end;
 
-ruleset fault: fault_t; other: port_or_none; bank: boolean do
+ruleset fault: fault_t; open0: boolean; open1: boolean do
 rule "cycle"
-  -- the framing check is the same for every row, so only port 1 sends
+  -- the framing check is the same for every row, so only the last port sends
   -- faulty cells and unused grants, to keep the state space small
   decided &
-  (fault = GOOD | own_granted(1)) &
-  (other = PORTS | other_may_grant(other)) &
-  (bank | any_eligible())
+  (fault = GOOD | FAULTS & granted_by_any(PORTS-1)) &
+  (open0 | any_eligible(0)) &
+  (open1 | any_eligible(1))
 ==>
 var
-  n_phase: array[port_t] of phase_t;
-  n_previous: array[port_t] of column_t;
-  n_req_own: array[port_t] of boolean;
-  n_req_other: array[port_t] of boolean;
-  n_since: array[port_t] of 1..BEATS;
-  n_stream: array[port_t] of stream_t;
-  n_next_mark: array[port_t] of mark_t;
-  n_other_pin: array[port_t] of array[1..GRANT_DELAY] of boolean;
-  n_eligible: array[port_t] of boolean;
-  n_recent: array[port_t] of 1..RECENT;
-  n_grant: port_t;
-  n_pointer: port_t;
-  n_window: array[port_t] of check_t;
-  n_deciding: array[port_t] of decide_t;
+  n_ports: array[port_t] of port_state_t;
+  n_columns: array[column_t] of column_state_t;
+  from: column_t;
+  sent: fault_t;
   msg: beat_msg_t;
   pick: port_t;
+  open: boolean;
 begin
-  n_phase := phase;
-  n_previous := previous;
-  n_since := since_grant;
-  n_next_mark := next_mark;
-  undefine n_deciding;
+  n_ports := ports;
+  n_columns := columns;
 
-  -- ports: streams in progress
+  -- ingress ports: streams in progress and cycles since the last grant
   for i: port_t do
-    if isundefined(stream[i].beat) then
-      undefine n_stream[i];
-    elsif stream[i].beat = BEATS-1 then
-      undefine n_stream[i];
-    else
-      n_stream[i] := stream[i];
-      n_stream[i].beat := stream[i].beat + 1;
-    end;
-    if !isundefined(since_grant[i]) then
-      if since_grant[i] < BEATS then
-        n_since[i] := since_grant[i] + 1;
-      end;
-    end;
-  end;
-
-  -- ports: a grant from this column
-  if !isundefined(grant) then
-    assert phase[grant] = WANT_OWN "grant to a port that has no cell for this column";
-    assert !streaming(grant) "grant to a port that is still streaming";
-    n_phase[grant] := DECIDING;
-    n_previous[grant] := OWN;
-    n_since[grant] := 1;
-    if fault != UNUSED then
-      n_stream[grant].column := OWN;
-      n_stream[grant].fault := fault;
-      n_stream[grant].beat := 0;
-      undefine n_stream[grant].mark;
-      if fault = GOOD then
-        n_stream[grant].mark := next_mark[grant];
-        n_next_mark[grant] := (next_mark[grant] + 1) % MARKS;
-      end;
-    end;
-  end;
-
-  -- ports: a grant from the other column
-  if other != PORTS then
-    assert phase[other] = WANT_OTHER "grant from the other column to a port that has no cell for it";
-    assert !streaming(other) "grants from two columns overlap on one row";
-    assert !own_granted(other) "grants from two columns in one cycle";
-    n_phase[other] := DECIDING;
-    n_previous[other] := OTHER;
-    n_since[other] := 1;
-    n_stream[other].column := OTHER;
-    n_stream[other].fault := GOOD;
-    undefine n_stream[other].mark;
-    n_stream[other].beat := 0;
-  end;
-
-  -- ports: head cell and request pins for the next cycle
-  for i: port_t do
-    if n_phase[i] = DECIDING & phase[i] = DECIDING then
-      if decision[i] = TO_OWN then n_phase[i] := WANT_OWN; end;
-      if decision[i] = TO_OTHER then n_phase[i] := WANT_OTHER; end;
-      if decision[i] = TO_NONE then n_phase[i] := IDLE; end;
-    elsif phase[i] = IDLE then
-      if decision[i] = TO_OWN then n_phase[i] := WANT_OWN; end;
-      if decision[i] = TO_OTHER then n_phase[i] := WANT_OTHER; end;
-    end;
-
-    -- an undecided port keeps its last request up; a request to a column
-    -- other than the last grant's is raised no earlier than G + 5
-    n_req_own[i] := n_phase[i] = WANT_OWN
-                    & (isundefined(n_since[i]) | n_previous[i] = OWN | n_since[i] >= SWITCH_AFTER)
-                    | n_phase[i] = DECIDING & n_previous[i] = OWN;
-    n_req_other[i] := n_phase[i] = WANT_OTHER
-                      & (isundefined(n_since[i]) | n_previous[i] = OTHER | n_since[i] >= SWITCH_AFTER)
-                      | n_phase[i] = DECIDING & n_previous[i] = OTHER;
-    assert !(n_req_own[i] & n_req_other[i]) "port requests two columns";
-    n_other_pin[i][1] := req_other[i];
-    for k: 2..GRANT_DELAY do
-      n_other_pin[i][k] := other_pin[i][k-1];
-    end;
-  end;
-
-  -- row capture and framing check, only in the eight cycles after a grant
-  for i: port_t do
-    msg := row_beat(i);
-    undefine n_window[i];
-    if !isundefined(window[i].beat) then
-      alias w: window[i] do
-        n_window[i] := w;
-        if isundefined(msg.start) then
-          n_window[i].good := false;
-          n_window[i].intact := false;
-        elsif w.beat = 0 then
-          n_window[i].good := msg.start & !msg.last & msg.dest_ok;
-          n_window[i].column := msg.column;
-          n_window[i].intact := msg.intact;
-          if !isundefined(msg.mark) then
-            n_window[i].mark := msg.mark;
-          end;
+    alias p: ports[i]; np: n_ports[i] do
+      if !isundefined(p.stream.beat) then
+        if p.stream.beat = BEATS-1 then
+          undefine np.stream;
         else
-          n_window[i].good := w.good & !msg.start & (msg.last = (w.beat = BEATS-1));
-          n_window[i].intact := w.intact & msg.intact;
+          np.stream.beat := p.stream.beat + 1;
         end;
-        if w.beat = BEATS-1 then
-          n_deciding[i].wait := LINK_DELAY;
-          n_deciding[i].good := n_window[i].good;
-          n_deciding[i].intact := n_window[i].intact;
-          if !isundefined(n_window[i].column) then
-            n_deciding[i].column := n_window[i].column;
-          end;
-          if !isundefined(n_window[i].mark) then
-            n_deciding[i].mark := n_window[i].mark;
-          end;
-          undefine n_window[i];
+      end;
+      if !isundefined(p.since) then
+        if p.since = DECIDE_BY then
+          undefine np.since;
+          undefine np.previous;
         else
-          n_window[i].beat := w.beat + 1;
+          np.since := p.since + 1;
         end;
       end;
     end;
-    if own_granted(i) then
-      assert isundefined(n_window[i].beat) "grant while the row is still being captured";
-      n_window[i].beat := 0;
-      n_window[i].good := true;
-      n_window[i].intact := false;
-    end;
   end;
 
-  -- link or drop in G + 11
+  -- ingress ports: grants
+  -- A port drives every granted cell in the eight cycles after its grant, so
+  -- a grant that comes while the port still streams takes the row over.
   for i: port_t do
-    if !isundefined(deciding[i].wait) then
-      assert isundefined(n_deciding[i].wait) "two cells of one port in the link stage";
-      if deciding[i].wait = 1 then
-        alias d: deciding[i] do
-          if d.good then
-            assert d.intact "a faulty cell is linked";
-            assert d.column = OWN "a cell streamed for another column is linked";
-            assert d.mark = expect_mark[i] "cells of one port linked out of order";
-            expect_mark[i] := (expect_mark[i] + 1) % MARKS;
-          else
-            assert !d.intact "a good cell is dropped";
+    alias p: ports[i]; np: n_ports[i] do
+      undefine from;
+      for c: column_t do
+        if granted(c, i) then
+          assert isundefined(from) "grants from two columns in one cycle";
+          assert p.phase = WANTING & (isundefined(p.want) ? false : p.want = c)
+            "grant from a column for which the port has no head cell";
+          from := c;
+        end;
+      end;
+      if !isundefined(from) then
+        sent := i = PORTS-1 ? fault : GOOD;
+        np.phase := DECIDING;
+        undefine np.want;
+        np.previous := from;
+        np.since := 1;
+        if sent != UNUSED then
+          np.stream.column := from;
+          np.stream.fault := sent;
+          np.stream.beat := 0;
+          undefine np.stream.mark;
+          if sent = GOOD then
+            np.stream.mark := p.next_mark[from];
+            np.next_mark[from] := (p.next_mark[from] + 1) % MARKS;
           end;
         end;
-      else
-        n_deciding[i] := deciding[i];
-        n_deciding[i].wait := deciding[i].wait - 1;
+      end;
+
+      -- head cell and request pins for the next cycle
+      if decision[i] = NONE then
+        np.phase := IDLE;
+        undefine np.want;
+      elsif decision[i] != KEEP then
+        np.phase := WANTING;
+        np.want := decision[i];
+      end;
+      for c: column_t do
+        np.req[c] := np.phase = WANTING & (isundefined(np.want) ? false : np.want = c)
+                     & (isundefined(np.since) | (isundefined(np.previous) ? false : np.previous = c)
+                        | (isundefined(np.since) ? false : np.since >= SWITCH_AFTER))
+                     | np.phase = DECIDING & (isundefined(np.previous) ? false : np.previous = c);
+      end;
+      assert !exists c: column_t do exists e: column_t do c != e & np.req[c] & np.req[e] end end
+        "port requests two columns";
+    end;
+  end;
+
+  for c: column_t do
+    alias col: columns[c]; ncol: n_columns[c] do
+
+      -- link or drop in G + 11
+      for i: port_t do
+        undefine ncol.linking[i];
+        if !isundefined(col.linking[i].wait) then
+          alias d: col.linking[i] do
+            if d.wait = 1 then
+              if d.good then
+                assert d.intact "a faulty cell is linked";
+                assert d.mark = col.expect_mark[i] "cells of one port linked out of order or twice";
+                ncol.expect_mark[i] := (col.expect_mark[i] + 1) % MARKS;
+              else
+                assert !d.intact "a good cell is dropped";
+              end;
+            else
+              ncol.linking[i] := d;
+              ncol.linking[i].wait := d.wait - 1;
+            end;
+          end;
+        end;
+      end;
+
+      -- row capture and framing check, only in the eight cycles after a grant
+      for i: port_t do
+        undefine ncol.window[i];
+        if !isundefined(col.window[i].beat) then
+          msg := row_beat(i);
+          alias w: col.window[i]; nw: ncol.window[i] do
+            nw := w;
+            if isundefined(msg.start) then
+              nw.good := false;
+              nw.intact := false;
+            else
+              assert msg.column = c "column captures a beat of a cell streamed for another column";
+              if w.beat = 0 then
+                nw.good := msg.start & !msg.last & msg.dest = c;
+                nw.intact := msg.intact;
+                if !isundefined(msg.mark) then
+                  nw.mark := msg.mark;
+                end;
+              else
+                nw.good := w.good & !msg.start & (msg.last = (w.beat = BEATS-1));
+                nw.intact := w.intact & msg.intact;
+              end;
+            end;
+            if w.beat = BEATS-1 then
+              assert isundefined(ncol.linking[i].wait) "two cells of one port in the link stage";
+              ncol.linking[i].wait := LINK_DELAY;
+              ncol.linking[i].good := nw.good;
+              ncol.linking[i].intact := nw.intact;
+              if !isundefined(nw.mark) then
+                ncol.linking[i].mark := nw.mark;
+              end;
+              undefine nw;
+            else
+              nw.beat := w.beat + 1;
+            end;
+          end;
+        end;
+        if granted(c, i) then
+          assert isundefined(ncol.window[i].beat) "grant while the row is still being captured";
+          ncol.window[i].beat := 0;
+          ncol.window[i].good := true;
+          ncol.window[i].intact := false;
+        end;
+      end;
+
+      -- allocation; a bank may be unavailable in any cycle
+      open := c = 0 ? open0 : open1;
+      undefine ncol.grant;
+      undefine pick;
+      for step := PORTS to 1 by -1 do
+        if col.eligible[(col.pointer + step) % PORTS] & !granted(c, (col.pointer + step) % PORTS) then
+          pick := (col.pointer + step) % PORTS;
+        end;
+      end;
+      if !isundefined(pick) & open then
+        ncol.grant := pick;
+        ncol.pointer := pick;
+      end;
+
+      -- registered eligibility and request
+      for i: port_t do
+        ncol.eligible[i] := col.request[i] & isundefined(col.recent[i]) & !granted(c, i);
+        if granted(c, i) then
+          ncol.recent[i] := RECENT;
+        elsif isundefined(col.recent[i]) then
+          undefine ncol.recent[i];
+        elsif col.recent[i] = 1 then
+          undefine ncol.recent[i];
+        else
+          ncol.recent[i] := col.recent[i] - 1;
+        end;
+        ncol.request[i] := ports[i].req[c];
       end;
     end;
   end;
 
-  -- allocation; a bank may be unavailable in any cycle
-  undefine n_grant;
-  n_pointer := grant_pointer;
-  undefine pick;
-  for step := PORTS to 1 by -1 do
-    if eligible[(grant_pointer + step) % PORTS] & !own_granted((grant_pointer + step) % PORTS) then
-      pick := (grant_pointer + step) % PORTS;
-    end;
-  end;
-  if !isundefined(pick) & bank then
-    n_grant := pick;
-    n_pointer := pick;
-  end;
-
-  -- registered eligibility and request
-  for i: port_t do
-    n_eligible[i] := request[i] & isundefined(recent[i]) & !own_granted(i);
-    if own_granted(i) then
-      n_recent[i] := RECENT;
-    elsif isundefined(recent[i]) then
-      undefine n_recent[i];
-    elsif recent[i] = 1 then
-      undefine n_recent[i];
-    else
-      n_recent[i] := recent[i] - 1;
-    end;
-  end;
-
-  phase := n_phase;
-  previous := n_previous;
-  since_grant := n_since;
-  stream := n_stream;
-  next_mark := n_next_mark;
-  other_pin := n_other_pin;
-  request := req_own;
-  req_own := n_req_own;
-  req_other := n_req_other;
-  eligible := n_eligible;
-  recent := n_recent;
-  if isundefined(n_grant) then
-    undefine grant;
-  else
-    grant := n_grant;
-  end;
-  grant_pointer := n_pointer;
-  window := n_window;
-  deciding := n_deciding;
+  ports := n_ports;
+  columns := n_columns;
   decided := false;
   undefine decision;
 end;
 end;
 
-liveness "every request for this column is served"
-  forall i: port_t do phase[i] != WANT_OWN end;
+liveness "every request is served"
+  forall i: port_t do ports[i].phase != WANTING end;
 
-cover "a port is granted again as its last beat goes out"
-  exists i: port_t do
-    own_granted(i) & (isundefined(stream[i].beat) ? false : stream[i].beat = BEATS-1)
-  end;
+cover "a port is granted again by one column as its last beat for it goes out"
+  exists c: column_t do exists i: port_t do
+    granted(c, i) & (isundefined(ports[i].stream.beat) ? false
+      : ports[i].stream.beat = BEATS-1 & ports[i].stream.column = c)
+  end end;
 
-cover "a port streams for the other column right after a cell for this column"
-  exists i: port_t do
-    (isundefined(stream[i].beat) | isundefined(deciding[i].wait)) ? false
-      : stream[i].column = OTHER & stream[i].beat = 0 & deciding[i].wait = LINK_DELAY
-  end;
+cover "a port is granted by one column as its last beat for the other goes out"
+  exists c: column_t do exists i: port_t do
+    granted(c, i) & (isundefined(ports[i].stream.beat) ? false
+      : ports[i].stream.beat = BEATS-1 & ports[i].stream.column != c)
+  end end;
 
-cover "a port switches to this column right after a cell for the other column"
-  exists i: port_t do
-    own_granted(i) & (isundefined(stream[i].beat) ? false : stream[i].column = OTHER & stream[i].beat = BEATS-1)
-  end;
+cover "two ports stream at once, each for its own column"
+  PORTS = 1
+  | (isundefined(ports[0].stream.beat) | isundefined(ports[PORTS-1].stream.beat) ? false
+     : ports[0].stream.column != ports[PORTS-1].stream.column);
 
 cover "a grant is unused"
-  exists i: port_t do
-    (isundefined(window[i].beat) ? false : window[i].beat = BEATS-1) & isundefined(stream[i].beat)
-  end;
+  !FAULTS
+  | exists c: column_t do
+      (isundefined(columns[c].window[PORTS-1].beat) ? false : columns[c].window[PORTS-1].beat = BEATS-1)
+      & isundefined(ports[PORTS-1].stream.beat)
+    end;
 
 cover "a cell with a gap is dropped"
-  exists i: port_t do
-    (isundefined(stream[i].beat) ? false : stream[i].fault = GAP & stream[i].beat = BEATS-1)
-  end;
+  !FAULTS | last_beat_of(GAP);
 
 cover "a cell without a start is dropped"
-  exists i: port_t do
-    (isundefined(stream[i].beat) ? false : stream[i].fault = NO_START & stream[i].beat = BEATS-1)
-  end;
+  !FAULTS | last_beat_of(NO_START);
 
 cover "a cell that ends early is dropped"
-  exists i: port_t do
-    (isundefined(stream[i].beat) ? false : stream[i].fault = EARLY_END & stream[i].beat = BEATS-1)
-  end;
+  !FAULTS | last_beat_of(EARLY_END);
 
 cover "a cell for another slice is dropped"
-  exists i: port_t do
-    (isundefined(stream[i].beat) ? false : stream[i].fault = BAD_DEST & stream[i].beat = BEATS-1)
-  end;
+  !FAULTS | last_beat_of(BAD_DEST);

@@ -145,6 +145,7 @@ class Block:
         # free pool
         self.free = [(1 << SLOTS) - 1] * self.banks
         self.next_free = [0] * self.banks
+        self.free_count = [SLOTS] * self.banks
 
         # queues
         self.head = [None] * ROWS
@@ -228,6 +229,7 @@ class Block:
                          and t - self.last_grant[i] >= GRANT_SPACING - 2
                          for i in range(ROWS)]
         next_free_next = [self.lowest_free(b) for b in range(self.banks)]
+        free_count_next = [bin(bits).count("1") for bits in self.free]
         banks = [b for b in range(self.banks) if self.bank_available(b)]
         committed = len(self.fifo) + self.in_flight_beats
         for b in range(self.banks):
@@ -244,6 +246,7 @@ class Block:
         self.request = [bool(row_req >> i & 1) for i in range(ROWS)]
         self.eligible = eligible_next
         self.next_free = next_free_next
+        self.free_count = free_count_next
         self.cycle = t + 1
 
     def capture(self, t, rows):
@@ -364,7 +367,7 @@ class Block:
             row = (self.grant_pointer + step) % ROWS
             if candidates[row]:
                 break
-        bank = banks[0]
+        bank = self.pick_bank(banks)
         slot = self.next_free[bank]
         self.grant = (row, bank, slot)
         self.grant_pointer = row
@@ -374,6 +377,10 @@ class Block:
         self.write_busy[bank] = WRITE_BLOCK
         self.writes.append(Write(row, bank, slot, t + 1))
         self.events.append((t + 1, "grant", row, (bank, slot)))
+
+    def pick_bank(self, banks):
+        # most free slots by the registered counts, lower bank among equals
+        return max(banks, key=lambda bank: (self.free_count[bank], -bank))
 
     def lowest_free(self, bank):
         bits = self.free[bank]
@@ -431,8 +438,8 @@ class Sink:
 
 
 class Bench:
-    def __init__(self, banks=10, slice_id=0, ports=(), ready=None):
-        self.block = Block(banks, slice_id)
+    def __init__(self, banks=10, slice_id=0, ports=(), ready=None, block_class=Block):
+        self.block = block_class(banks, slice_id)
         self.ports = {port.row: port for port in ports}
         self.sink = Sink()
         self.ready = ready if ready is not None else (lambda cycle: True)
@@ -510,6 +517,42 @@ def fill_and_egress(banks, inputs, cycles, ready_probability=1.0, seed=1):
     }
 
 
+def prefill_and_fill(banks, prefill, inputs, free_left=SLOTS, block_class=Block):
+    # one input fills the pool with the egress stalled, then the others join it
+    if prefill > banks * SLOTS - free_left:
+        raise ValueError(f"{prefill} cells leave fewer than {free_left} of {banks * SLOTS} slots free")
+    filler = ROWS - 1
+    start = BEATS * prefill
+    ports = [Port(filler, [data_cell(0, filler, n) for n in range(prefill)])]
+    ports += [Port(row, [data_cell(0, row, n) for n in range(banks * SLOTS)], [start] * banks * SLOTS)
+              for row in range(inputs)]
+    bench = Bench(banks, 0, ports, lambda cycle: False, block_class)
+    block = bench.block
+
+    end = None
+    held_at_start = None
+    while end is None and block.cycle < start + BEATS * banks * SLOTS:
+        if held_at_start is None and block.cycle == start:
+            held_at_start = block.held()
+        bench.step()
+        if block.cycle > start and block.pool - block.held() <= free_left:
+            end = block.cycle
+
+    # whole groups of eight cycles from the first grant after the prefill
+    end = end if end is not None else block.cycle
+    first = min((cycle for cycle, row in bench.grants if row != filler), default=end)
+    groups = [sum(1 for cycle, _ in bench.grants if first + 8 * k <= cycle < first + 8 * k + 8)
+              for k in range((end - first) // 8)]
+    return {
+        "banks": banks,
+        "held_at_start": held_at_start,
+        "window": 8 * len(groups),
+        "grants": sum(groups),
+        "groups": groups,
+        "fill_port_rates": sum(groups) / len(groups) if groups else None,
+    }
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="oqb reference model traffic run")
     parser.add_argument("--banks", type=int, nargs="+", default=[10])
@@ -517,7 +560,23 @@ def main(argv=None):
     parser.add_argument("--cycles", type=int, default=2000)
     parser.add_argument("--ready", type=float, default=1.0, help="probability of eg_ready per cycle")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--prefill", type=int, default=0,
+                        help="cells that one input writes with eg_ready low before the others start")
+    parser.add_argument("--free-left", type=int, default=SLOTS,
+                        help="after a prefill, free slots at which the measurement ends")
     args = parser.parse_args(argv)
+
+    if args.prefill:
+        print(f"{'banks':>5} {'held':>5} {'window':>7} {'grants':>7} {'fill_port_rates':>16}")
+        for banks in args.banks:
+            try:
+                result = prefill_and_fill(banks, args.prefill, args.inputs, args.free_left)
+            except ValueError as error:
+                print(f"{banks:>5} {error}")
+                continue
+            rate = "-" if result["fill_port_rates"] is None else f"{result['fill_port_rates']:.3f}"
+            print(f"{banks:>5} {result['held_at_start']:>5} {result['window']:>7} {result['grants']:>7} {rate:>16}")
+        return 0
 
     print(f"{'banks':>5} {'window':>7} {'grants':>7} {'fill_port_rates':>16} "
           f"{'first_full':>10} {'egress_beats':>12} {'payload_gbps':>12}")

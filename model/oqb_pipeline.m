@@ -106,6 +106,7 @@ type
     -- free pool and memory
     free: array[bank_t] of array[slot_t] of boolean;
     next_free: array[bank_t] of slot_t;
+    fuller: array[bank_t] of array[bank_t] of boolean;
     data: array[bank_t] of array[slot_t] of token_t;
     whole: array[bank_t] of array[slot_t] of boolean;
 
@@ -162,6 +163,11 @@ begin
     end;
   end;
   return total;
+end;
+
+function available(b: bank_t): boolean;
+begin
+  return !isundefined(s.next_free[b]) & isundefined(s.write_busy[b]) & isundefined(s.read_busy[b]);
 end;
 
 function granted(i: input_t): boolean;
@@ -250,6 +256,30 @@ begin
   return total = 0;
 end;
 
+function free_slots(b: bank_t): 0..SLOTS;
+var total: 0..SLOTS;
+begin
+  total := 0;
+  for k: slot_t do
+    if s.free[b][k] then
+      total := total + 1;
+    end;
+  end;
+  return total;
+end;
+
+-- bank c is picked ahead of bank b when it had more free slots, or as many
+-- and a lower number
+function ahead(c: bank_t; b: bank_t): boolean;
+begin
+  if c < b then
+    return s.fuller[b][c];
+  elsif c > b then
+    return !s.fuller[c][b];
+  end;
+  return false;
+end;
+
 procedure release(var n: state_t; b: bank_t; k: slot_t);
 begin
   n.free[b][k] := true;
@@ -286,6 +316,11 @@ begin
   s.read_pointer := INPUTS-1;
   for b: bank_t do
     s.next_free[b] := 0;
+    for c: bank_t do
+      if c < b then
+        s.fuller[b][c] := true;
+      end;
+    end;
     for k: slot_t do
       s.free[b][k] := true;
       s.owner[b][k] := FREE;
@@ -584,9 +619,11 @@ begin
     end;
   end;
   undefine bank;
-  for b := BANKS-1 to 0 by -1 do
-    if !isundefined(s.next_free[b]) & isundefined(s.write_busy[b]) & isundefined(s.read_busy[b]) then
-      bank := b;
+  for b: bank_t do
+    if available(b) then
+      if !exists c: bank_t do available(c) & ahead(c, b) end then
+        bank := b;
+      end;
     end;
   end;
   for b: bank_t do
@@ -627,8 +664,14 @@ begin
     end;
   end;
 
-  -- next-free slot, registered from the bitmap at the start of the cycle
+  -- next-free slot and bank ranking, registered from the bitmap at the start
+  -- of the cycle
   for b: bank_t do
+    for c: bank_t do
+      if c < b then
+        n.fuller[b][c] := free_slots(c) >= free_slots(b);
+      end;
+    end;
     undefine n.next_free[b];
     for k := SLOTS-1 to 0 by -1 do
       if s.free[b][k] then
@@ -703,6 +746,15 @@ cover "an eligible input waits for a bank"
   & forall b: bank_t do
       isundefined(s.next_free[b]) | !isundefined(s.write_busy[b]) | !isundefined(s.read_busy[b])
     end;
+
+-- with every input requesting in every cycle the banks stay even, and the
+-- ranking never passes over the lower bank
+cover "a higher bank with more free slots ranks ahead of an available lower one"
+  STEADY_INPUTS = INPUTS
+  | (exists i: input_t do s.eligible[i] & !granted(i) end
+     & exists c: bank_t do exists b: bank_t do
+         b < c & available(b) & available(c) & !s.fuller[c][b]
+       end end);
 
 cover "an unused grant is dropped"
   !UNUSED_GRANTS | (isundefined(s.linking.row) ? false : !s.linking.good);

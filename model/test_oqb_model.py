@@ -399,3 +399,32 @@ def test_eight_banks_fall_short():
     result = m.fill_and_egress(8, 7, 1200)
     assert result["fill_port_rates"] < 6.5
     assert result["egress_beat_rate"] == 1.0
+
+
+class LowestBankBlock(m.Block):
+    def pick_bank(self, banks):
+        return banks[0]
+
+
+def test_lone_input_spreads_over_banks():
+    # The three cells that fill the stalled egress FIFO are read out of banks 0 to 2, so those
+    # banks are back at 32 free slots and win the ties ahead of bank 5.
+    port = m.Port(3, [m.data_cell(SLICE, 3, n) for n in range(16)])
+    bench = m.Bench(12, SLICE, [port], ready=lambda cycle: False)
+    bench.run(150)
+    banks = [cell[0] for _, kind, _, cell in bench.block.events if kind == "grant"]
+    assert banks == [0, 1, 2, 3, 4, 0, 1, 2, 5, 6, 7, 8, 9, 10, 11, 0]
+
+
+def test_seven_inputs_fill_at_seven_port_rates_after_prefill():
+    result = m.prefill_and_fill(12, 288, 7)
+    assert result["held_at_start"] == 285
+    assert result["window"] >= 64
+    assert result["groups"] == [7] * len(result["groups"])
+
+
+def test_lowest_bank_rule_falls_short_after_prefill():
+    result = m.prefill_and_fill(12, 288, 7, block_class=LowestBankBlock)
+    assert result["held_at_start"] == 285
+    assert result["window"] >= 64
+    assert result["fill_port_rates"] < 4.0
