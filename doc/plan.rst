@@ -625,8 +625,12 @@ engineer other than the RTL's author, and checks each cell against a
 scoreboard. Its ``+test=workload`` run drives seven inputs at full rate with
 ``eg_ready`` high, measures the payload rate at the egress, the fill rate in
 port rates while half the pool is free and the longest uncontended
-request-to-grant time, and gives the activity for the power figure. The
-remaining runs are listed against the review findings in the Design review.
+request-to-grant time, and gives the activity for the power figure. Its
+``+test=pool_full`` run measures the fill rate again after one input has
+filled 288 slots alone with the egress stalled. A second testbench
+(``make columns``) puts two blocks on the same row wires, with ports that
+switch columns. The remaining runs are listed against the review findings in
+the Design review.
 
 The RTL asserts the invariants listed in the Interface specification
 (Invariants) in all runs. Sign-off runs ``signoff run signoff/oqb.toml`` in
@@ -634,7 +638,8 @@ modes ``func`` and ``shift`` against the locked limits in
 ``signoff/oqb.limits.toml``. CI runs the lock, design and bench checks with
 mutants, the flow through global placement with its early timing check, the
 floorplan, threshold-voltage and scan checks on the placed design, and an
-equivalence check of the placed netlist against the RTL. Short scripts of the
+equivalence check of the placed netlist against the RTL, and the two-column
+testbench. Short scripts of the
 project cover a scan shift simulation through each chain, a four-state
 simulation in which no control output is unknown after reset, and the targets
 that sign-off does not measure. ``make signoff`` runs sign-off and these
