@@ -1,6 +1,10 @@
 BUILD := build
 SIGNOFF_CONFIG := signoff/oqb.toml
 
+# the installed flow, which holds the kit
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 .PHONY: all ci ci-signoff early model-test check-vt-placed check-scan-placed signoff own-checks readme-picture
 .DELETE_ON_ERROR:
 
