@@ -434,6 +434,10 @@ Signals use M1 to M7, and M8 and M9 carry power only. The grid is:
      - 0.12 um
      - 4.0 um
      - Straps across the banks' M4 supply stripes
+   * - M6 and M7 over the banks
+     - 0.288 um and 0.544 um
+     - 5.4 um
+     - Straps that carry each bank's current up to M8
 
 The M5 straps over the banks cross every M4 supply stripe four times per bank
 and join the M6 straps above. The via arrays between M6 and M7 and between
@@ -453,6 +457,16 @@ bottom edges the core was fed along the thin M9 straps, and run 005 measured
 distance to the next M5 strap. At a 10.8 um pitch the worst cells, in a bank
 channel with a single strap, were 10 um from it. Halving the pitch to 5.4 um
 puts every cell within 2.7 um of a strap and takes about 2% of the M5 tracks.
+
+Each bank draws about 7 mA (its Liberty power and the 2.5 mW that the
+specification adds) through a patch 17 um wide. With only the core's M6 and
+M7 straps over it, that current spread sideways along M6 from M7 straps
+21.6 um apart, and the banks' supply pins were the worst points of the block
+(1.65% on VDD and 1.95% on VSS in run 007). Over the banks the grid therefore
+has its own M6 and M7 straps at 5.4 um. An estimate on the placed design,
+with every bank at 5 mW, gave 1.25% and 1.22% with them against 2.22% and
+2.27% without. The extra straps cover only the banks, where M6 and M7 carry
+little signal traffic, so the row buses in the top band keep their tracks.
 
 Well taps are placed every 25 um in each row, inside the kit's rule of 30 um,
 and at both ends of every row, with the rows cut around the bank halos.

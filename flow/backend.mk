@@ -22,11 +22,13 @@ SRAM_CLOCK_REACH := 60
 SRAM_CLOCK_CHOICES := 12
 SRAM_CLOCK_ROUNDS := 8
 
-# Timing repair (ps). Hold keeps 15 ps over the placement estimate, which
-# reads the routed tree's arrivals about 10 ps off, 10 ps over the global
-# routes and 5 ps in the ECO on the extracted routes. Flops stay RVT, as the
-# synthesis leaves them.
-SETUP_MARGIN := 20
+# Timing repair (ps). Setup keeps 40 ps over the estimate, because the row
+# inputs' slack moved by up to 50 ps between runs that differed only in the
+# grid. Hold keeps 15 ps over the placement estimate, which reads the routed
+# tree's arrivals about 10 ps off, 10 ps over the global routes and 5 ps in
+# the ECO on the extracted routes. Flops stay RVT, as the synthesis leaves
+# them.
+SETUP_MARGIN := 40
 HOLD_MARGIN := 15
 ROUTE_HOLD_MARGIN := 10
 ECO_HOLD_MARGIN := 5

@@ -29,11 +29,16 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.12
 
-# banks: M5 straps across their M4 supply rails, joined to the M6 straps above
+# banks: M5 straps across their M4 supply rails, and M6 and M7 at twice the core's
+# density above them, since each bank draws its current through a 17 um wide patch
 define_pdn_grid -name banks -macro -cells $::env(SRAM_MASTER) -grid_over_pg_pins -halo {0 0}
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -pitch 4.0 -offset 1.36
+add_pdn_stripe -grid banks -layer M6 -width 0.288 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid banks -layer M7 -width 0.544 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid banks -layers {M7 M8}
 
 pdngen
 
