@@ -467,6 +467,7 @@ has its own M6 and M7 straps at 5.4 um. An estimate on the placed design,
 with every bank at 5 mW, gave 1.25% and 1.22% with them against 2.22% and
 2.27% without. The extra straps cover only the banks, where M6 and M7 carry
 little signal traffic, so the row buses in the top band keep their tracks.
+The sign-off command measured 0.94% on VDD and 0.80% on VSS in run 008.
 
 Well taps are placed every 25 um in each row, inside the kit's rule of 30 um,
 and at both ends of every row, with the rows cut around the bank halos.

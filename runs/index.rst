@@ -63,3 +63,30 @@ that touch the SRAM rest on its typical-only timing view and are estimates.
      - 0
      - 0
      - 9,502
+   * - :doc:`006 <006_supply_pins_and_bank_pick>`
+     - 1c0cbd1
+     - Whole sign-off, stopped in the clocks check
+     - n/a (slack check passed)
+     - 0
+     - n/a
+     - 0
+     - 0
+     - n/a
+   * - :doc:`007 <007_first_pass>`
+     - a0536d1
+     - Whole sign-off, SIGNOFF PASS
+     - +75.2
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 9,519
+   * - :doc:`008 <008_bank_straps>`
+     - 03389bb
+     - Whole sign-off, SIGNOFF PASS
+     - +38.5
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 9,543
