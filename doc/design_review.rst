@@ -171,9 +171,9 @@ was turned into a check and run on the design as it then stood (commit
        ``messages_early`` must and does fail at *G* + 1.
    * - S2
      - With the lowest-numbered available bank taken, one input that fills
-       288 slots while the egress is stalled fills banks 0 to 8. Seven
-       inputs that then start are limited to the three banks with free
-       slots, three cells in eight cycles.
+       288 slots while the egress is stalled fills banks 0 to 7 and most
+       of bank 8. Seven inputs that then start are limited to the few
+       banks with free slots, about three cells in eight cycles.
      - Fixed
      - The allocator takes the available bank with the most free slots,
        from a ranking registered a cycle ahead of the allocation loop

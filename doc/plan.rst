@@ -215,12 +215,13 @@ certain while fewer than 32 cells are held.
 
 Which clear bank takes the cell matters once the pool fills. Taken in fixed
 order, the banks fill one after another. One input that sends 288 cells
-while the egress is stalled then fills banks 0 to 8, and the 96 free slots
-lie in banks 9 to 11, each of which takes one cell in eight cycles. Seven
+while the egress is stalled then fills banks 0 to 7 and most of bank 8, and
+nearly all free slots lie in banks 9 to 11, each of which takes one cell in
+eight cycles. Seven
 inputs that then start at full rate are granted three cells in eight cycles,
 not seven. The allocator therefore picks the clear bank with the most free
 slots, which keeps the free slots spread over all twelve banks. In the same
-case every bank keeps eight free slots after the prefill, and the seven
+case every bank keeps about eight free slots after the prefill, and the seven
 inputs are granted seven cells in eight cycles until 32 slots remain free.
 
 Trial synthesis at 9 to 12 banks (run 001) put twelve banks nearest the planned
