@@ -93,5 +93,8 @@ Lines and branches are covered at 100% and 98.7%.
 The own checks passed on this layout (floorplan, Vt, scan shift through
 eight chains of 1,629 flops, and the four-state reset check on the RTL, the
 synthesized and the routed netlists), and ``make handoff`` built every view.
-The sign-off command and the own checks were run one after the other, not as
-one ``make signoff``.
+After the run was recorded, ``make signoff`` ran the flow (every stage up to
+date), the sign-off command and the own checks as one command at commit
+959fe8e, which changes no input of the layout. It ended in SIGNOFF PASS with
+29 checks passed, the record check among them (20 figures within 2% of
+``runs/signoff.csv``), the own checks passed, and make exited with 0.

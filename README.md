@@ -16,7 +16,9 @@ run 008.
 **Status: signed off.** The whole sign-off run 008 (commit 03389bb) ended
 in SIGNOFF PASS: 28 checks passed, and frozen, antenna, rebuilt, levels,
 faults and record had nothing to judge. The project's own checks passed on
-the same layout. The items that remain open are listed below and in
+the same layout. `make signoff` then ran both as one command on the same
+commit's rebuild and ended in SIGNOFF PASS with 29 checks, the record check
+included (every main figure within 2% of run 008's), and exit status 0. The items that remain open are listed below and in
 `signoff/pending`.
 
 ## Targets
@@ -91,5 +93,3 @@ design.
 - Three mutants survive in the counters' upper bytes (reached only after
   65,536 events), one in the clock of one egress FIFO entry's gate and one in
   the reset of a three-stage egress select. The bars are met.
-- The sign-off command and the project's own checks were run one after the
-  other on run 008's layout, not yet as one `make signoff`.
