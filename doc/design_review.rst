@@ -9,6 +9,13 @@ or layout check that covers it. Assertions in the RTL are checked in every
 run, and the testbench checks the spacing and latency of every grant and the
 payload of every cell in every run.
 
+Each serious case is also kept as a planted fault, a patch in
+``tests/cases/faults`` that puts the failing case back into the RTL or into
+the port model of a testbench. The faults check of sign-off applies each
+patch to a copy of the project and requires the named run to fail with it
+and pass without it. The last column names the fault and the run that
+catches it.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 31 8 28 28
@@ -28,7 +35,8 @@ payload of every cell in every run.
        allocation cycle masks the input held in the grant register.
      - Spacing assertion. ``+test=single_input``: 260 grants exactly eight
        cycles apart, and a request lowered in *G* + 5 and raised in *G* + 6
-       granted in *G* + 9.
+       granted in *G* + 9. Fault ``eligibility_unmasked`` fails
+       ``+test=single_input`` and every other run on the spacing assertion.
    * - R2
      - A read of bank 3 chosen in cycle 100 for cycles 111 to 118 is not seen
        by that cycle's allocation, which grants bank 3 for a write in cycles
@@ -36,9 +44,11 @@ payload of every cell in every run.
      - Serious
      - The read window moves to *C* + 12 to *C* + 19. The egress FIFO holds
        three cells so that the stream still runs at one cell per eight cycles.
-     - Bank exclusivity assertion. Payloads under full-rate reads in
-       ``+test=workload`` and ``+test=bank_reuse``. Pipeline model
-       (``make model``).
+     - Bank exclusivity assertion. Pipeline model (``make model``). Fault
+       ``read_window_early`` trips the assertion in ``+test=random
+       +seed=1``, and also in the other random run, ``+test=drops``,
+       ``+test=reset`` and ``+test=ordering``. ``+test=workload`` and
+       ``+test=bank_reuse`` pass with it.
    * - R3
      - Bank 3 is written by input 0 in cycles 102 to 109 and granted again to
        input 1 in cycle 108, so a writer select loaded at the grant takes
@@ -46,7 +56,9 @@ payload of every cell in every run.
      - Serious
      - Each bank's writer select and slot load at *G* + 2 with the capture
        register and change only between cells.
-     - ``+test=bank_reuse`` and ``+test=pool_full``, every payload checked
+     - ``+test=bank_reuse`` and ``+test=pool_full``, every payload checked.
+       Fault ``writer_at_grant`` fails ``+test=bank_reuse`` on beat 7 of
+       cells whose bank was granted again.
    * - R4
      - Seven writers and a full-rate reader need all 64 bank-cycles that eight
        banks have in eight cycles, so gaps between windows hold the fill rate
@@ -55,6 +67,8 @@ payload of every cell in every run.
      - At least nine banks. Run 001 set ``NUM_BANKS`` to 12.
      - ``+test=workload``: fill rate 7.00 port rates, checked to be at least
        7 while half the pool is free, and 51.02 Gb/s at the egress. Run 001.
+       Fault ``eight_banks`` fails ``+test=workload``, first on uncontended
+       requests that find no bank free in time.
    * - R5
      - Ingress 2 requests columns 3 and 5, both grant in cycle 100, and
        column 5 captures and sends the cell meant for column 3.
@@ -63,7 +77,8 @@ payload of every cell in every run.
        destination is compared with ``slice_id``, and a mismatch is dropped
        and counted like an unused grant.
      - ``+test=drops``: misaddressed cells, unused grants and misframed cells
-       are counted and never delivered.
+       are counted and never delivered. Fault ``destination_ignored`` fails
+       ``+test=drops`` with misaddressed cells at the egress.
    * - R6
      - A one-cycle reset pulse in cycle 101 ends internally in cycle 104, so
        input 3, granted in cycle 100, is granted again in 107 and its new
@@ -74,7 +89,8 @@ payload of every cell in every run.
        ignored.
      - ``+test=reset``: reset in mid-traffic, a one-cycle pulse in a write
        window, a request in *b* + 13 granted in *b* + 16, a grant driven in
-       *a* + 2 whose cell is lost, counters back to zero.
+       *a* + 2 whose cell is lost, counters back to zero. Fault
+       ``reset_not_held`` fails ``+test=reset`` with a grant during reset.
    * - R7
      - Four facing pairs with 15 um channels need 193.8 um, more than the
        190 um core width planned at eight banks.
@@ -82,7 +98,8 @@ payload of every cell in every run.
      - Two rows of facing pairs with aligned channels, the crossing traffic
        on M3, M5 and M7.
      - Floorplan check in CI (``checks/floorplan_check.py``) on the placed
-       design
+       design. Its self-test case ``narrow_channel``
+       (``make check-floorplan-selftest``) must fail on the channel width.
    * - R8
      - The SRAM clock advance was charged to the read path, and a 40 ps
        advance at SS shrinks to about 20 ps at FF, leaving no hold slack
@@ -168,7 +185,9 @@ was turned into a check and run on the design as it then stood (commit
        in order. The same ports requesting at *G* + 1 lose cells, and the
        target passes only if they do. Message model with two columns
        (``make model``): ``messages_ports`` passes at *G* + 5, and
-       ``messages_early`` must and does fail at *G* + 1.
+       ``messages_early`` must and does fail at *G* + 1. Fault
+       ``column_switch_early`` moves the ports of ``make columns`` to
+       *G* + 1, and the target fails on rows that carry two cells.
    * - S2
      - With the lowest-numbered available bank taken, one input that fills
        288 slots while the egress is stalled fills banks 0 to 7 and most
@@ -182,7 +201,8 @@ was turned into a check and run on the design as it then stood (commit
      - ``+test=pool_full``: 7.00 grants per eight cycles after the prefill,
        checked to be at least 7 (3.15, and a failure, at 23f0c1e). Reference
        model tests of the same case under both picks (7.00 and 3.14), and
-       the pipeline model with the same pick.
+       the pipeline model with the same pick. Fault ``lowest_bank_pick``
+       fails ``+test=pool_full`` at 3.15.
 
 Later changes
 -------------

@@ -1,4 +1,4 @@
-include = "signoff/oqb.limits.toml"
+include = ["signoff/oqb.limits.toml", "signoff/faults.toml"]
 design = "design.json"
 
 [files]
