@@ -78,7 +78,8 @@ set channel $::env(MACRO_CHANNEL)
 set halo_x $::env(MACRO_HALO_X)
 set halo_y $::env(MACRO_HALO_Y)
 
-# three pairs in the upper row and two in the lower one, under the outer channels
+# the upper row takes the odd pair where there is one; at twelve banks each row
+# holds three pairs
 set upper_pairs [expr {($bank_count / 2 + 1) / 2}]
 set lower_pairs [expr {$bank_count / 2 - $upper_pairs}]
 if {$bank_count % 2 || $lower_pairs < 1 || $lower_pairs > $upper_pairs} {

@@ -17,6 +17,9 @@ TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
 TAP_DISTANCE := 25
 MAKE_TRACKS := $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 
+# power grid: pitch of the banks' own M6 and M7 straps (um)
+BANK_STRAP_PITCH := 5.4
+
 # placement and routing; the cells left out are the synthesis's list, less the
 # scan flops and clock gates that the layout needs
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQNx1_* DFFLQ* DHLx* DLLx* SDFL*
@@ -32,7 +35,7 @@ LAYOUT_ENV = PLATFORM_TCL=$(dir $(PLATFORM_MANIFEST))platform.tcl SYNTH_NETLIST=
 	EGRESS_BAND=$(EGRESS_BAND) PIN_LAYERS='$(PIN_LAYERS)' \
 	TAP_CELL_NAME=$(TAP_CELL_NAME) TAP_DISTANCE=$(TAP_DISTANCE) MAKE_TRACKS=$(MAKE_TRACKS) \
 	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) PLACE_DENSITY=$(PLACE_DENSITY) \
-	SCAN_CHAINS=$(SCAN_CHAINS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+	SCAN_CHAINS=$(SCAN_CHAINS) DONT_USE_CELLS='$(DONT_USE_CELLS)' BANK_STRAP_PITCH=$(BANK_STRAP_PITCH)
 
 .PHONY: floorplan pdn place picture check-floorplan check-floorplan-selftest FORCE
 

@@ -33,8 +33,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.12
 # density above them, since each bank draws its current through a 17 um wide patch
 define_pdn_grid -name banks -macro -cells $::env(SRAM_MASTER) -grid_over_pg_pins -halo {0 0}
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -pitch 4.0 -offset 1.36
-add_pdn_stripe -grid banks -layer M6 -width 0.288 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid banks -layer M7 -width 0.544 -pitch 5.4 -offset 2.7
+set bank_pitch $::env(BANK_STRAP_PITCH)
+add_pdn_stripe -grid banks -layer M6 -width 0.288 -pitch $bank_pitch -offset [expr {$bank_pitch / 2}]
+add_pdn_stripe -grid banks -layer M7 -width 0.544 -pitch $bank_pitch -offset [expr {$bank_pitch / 2}]
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.08
