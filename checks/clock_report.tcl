@@ -105,6 +105,7 @@ foreach inst $srams {
 foreach inst $registers {
   set pin [clock_pin_of $inst]
   set name [string map {\\ {}} [$inst getName]]
+  dict set pin_of_register $name $pin
   if {[dict exists $at_ports $name]} {
     dict lappend groups port $pin
   } else {
@@ -149,6 +150,79 @@ foreach corner $corners {
     puts [format "%-8s %-6s %8.1f %8.1f %8.1f %8.1f %10.1f %12.1f" $group $corner $low $average $high \
       [expr {$high - $low}] $off $sharpest]
   }
+}
+
+# port registers against the mean of all registers, which the port budgets
+# count from
+set row_pins {}
+foreach end [find_timing_paths -from [get_ports row_*] -path_delay max -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  if {![$end is_path_delay] && [$end is_check]} {
+    lappend row_pins [dict get $pin_of_register [get_full_name [get_cells -of_objects [get_property $end endpoint]]]]
+  }
+}
+set row_pins [lsort -unique $row_pins]
+puts ""
+foreach {name pins} [list "port window" [dict get $groups port] "row capture" $row_pins] {
+  if {![llength $pins]} {
+    continue
+  }
+  foreach corner $corners {
+    set offsets [lmap pin $pins { expr {$arrival($pin,$corner) - $mean($corner)} }]
+    puts [format "%-12s %-3s %+6.1f to %+6.1f ps from the mean of %.1f ps, %d registers" $name $corner \
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean($corner) [llength $pins]]
+  }
+}
+
+# The worst row inputs at SS, split into the port buffer, wire, delay cells,
+# other cells, setup and the capture clock against the launch reference.
+proc row_input_parts {text} {
+  set parts [dict create buffer 0.0 wire 0.0 delay 0.0 logic 0.0 setup 0.0]
+  set clocks {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+clock network delay} $line -> value]} {
+      lappend clocks $value
+    } elseif {[regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+library setup time} $line -> value]} {
+      dict set parts setup [expr {-$value}]
+    } elseif {[regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+[\^v]\s+(\S+)\s+\((\S+)\)} $line -> value pin cell]} {
+      if {$cell in {in out}} {
+        continue
+      }
+      set inst [join [lrange [split $pin /] 0 end-1] /]
+      set role [expr {[get_property [get_pins $pin] direction] eq "input" ? "wire"
+        : [string match port_buffer* $inst] ? "buffer"
+        : $cell in $::env(HOLD_CELLS) ? "delay" : "logic"}]
+      dict set parts $role [expr {[dict get $parts $role] + $value}]
+    }
+  }
+  if {[llength $clocks] != 2} {
+    error "clock report: no launch and capture clock in a row input path"
+  }
+  dict set parts clock [expr {[lindex $clocks 1] - [lindex $clocks 0]}]
+  return $parts
+}
+
+if {$clock eq "clk"} {
+puts ""
+puts [format "%-44s %7s %7s %7s %7s %7s %7s %8s" "row input at SS" slack buffer wire delay logic setup clock]
+set ends [find_timing_paths -from [get_ports row_*] -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+  -sort_by_slack]
+if {![llength $ends]} {
+  error "clock report: no timed row input"
+}
+foreach end $ends {
+  set endpoint [get_full_name [get_property $end endpoint]]
+  set start [get_full_name [get_property $end startpoint]]
+  with_output_to_variable text [list report_checks -scene SS -from [get_ports $start] -through [get_pins $endpoint] \
+    -path_delay max -fields {input_pins} -digits 1]
+  set parts [row_input_parts $text]
+  if {![regexp {([-0-9.]+)\s+slack} $text -> slack]} {
+    error "clock report: no slack for $endpoint"
+  }
+  puts [format "%-44s %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f %8.1f" "$start > [lindex [split $endpoint /] 0]" $slack \
+    [dict get $parts buffer] [dict get $parts wire] [dict get $parts delay] [dict get $parts logic] \
+    [dict get $parts setup] [dict get $parts clock]]
+}
 }
 
 # each bank against its channel registers; the specification's design review

@@ -22,15 +22,35 @@ SRAM_CLOCK_REACH := 60
 SRAM_CLOCK_CHOICES := 12
 SRAM_CLOCK_ROUNDS := 8
 
-# Timing repair (ps). Setup keeps 40 ps over the estimate, because the row
-# inputs' slack moved by up to 50 ps between runs that differed only in the
-# grid. Hold keeps 15 ps over the placement estimate, which reads the routed
-# tree's arrivals about 10 ps off, 10 ps over the global routes and 5 ps in
-# the ECO on the extracted routes. Flops stay RVT, as the synthesis leaves
-# them.
+# Port registers are hung at the other registers' mean arrival, the free ones
+# in groups of up to 16 within 40 um (half perimeter) behind a buffer of
+# their own, at most two groups on one tree net. A pick that slows a group's
+# clock edge past 60 ps at SS, about 45 ps at TT, is refused. Groups more
+# than 5 ps off the target are tried again in two more passes. Distances in
+# um, times in ps. PORT_CLOCK_GROUPS = 0 leaves the port registers where the
+# tree builder put them.
+PORT_CLOCK_GROUPS := 1
+PORT_CLOCK_BUFFER := BUFx4f_ASAP7_75t_R
+PORT_CLOCK_BUFFER_SIZES := BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+PORT_CLOCK_TRIM_CELLS := BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+PORT_CLOCK_GROUP_SIZE := 16
+PORT_CLOCK_GROUP_SPAN := 40
+PORT_CLOCK_REACH := 80
+PORT_CLOCK_CHOICES := 24
+PORT_CLOCK_TRIES := 4
+PORT_CLOCK_WINDOW := 5
+PORT_CLOCK_SLEW_SS := 60
+PORT_CLOCK_TAP_GROUPS := 2
+
+# Timing repair (ps). Setup keeps 40 ps over the estimate. Hold keeps 15 ps
+# over the placement estimate, which reads the routed tree's arrivals about
+# 10 ps off, and 5 ps in the ECO on the extracted routes. Hold is not repaired
+# on the global routes, whose clock latencies read about 20 ps later than the
+# extracted ones at FF. A repair there added some 1,850 delay cells, most on
+# the row inputs, that the extracted routes did not need. Flops stay RVT, as
+# the synthesis leaves them.
 SETUP_MARGIN := 40
 HOLD_MARGIN := 15
-ROUTE_HOLD_MARGIN := 10
 ECO_HOLD_MARGIN := 5
 HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 RVT_FLOPS := DFFHQN*_ASAP7_75t_L SDFH*_ASAP7_75t_L
@@ -51,13 +71,18 @@ BACKEND_ENV = $(LAYOUT_ENV) DONT_USE_CELLS='$(DONT_USE_CELLS) $(RVT_FLOPS)' PORT
 	SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) SRAM_CLOCK_TRIM_CELLS='$(SRAM_CLOCK_TRIM_CELLS)' \
 	SRAM_CLOCK_BUFFER_DELAY=$(SRAM_CLOCK_BUFFER_DELAY) \
 	SRAM_CLOCK_REACH=$(SRAM_CLOCK_REACH) SRAM_CLOCK_CHOICES=$(SRAM_CLOCK_CHOICES) SRAM_CLOCK_ROUNDS=$(SRAM_CLOCK_ROUNDS) \
-	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) \
+	PORT_CLOCK_GROUPS=$(PORT_CLOCK_GROUPS) PORT_CLOCK_BUFFER=$(PORT_CLOCK_BUFFER) PORT_CLOCK_GROUP_SIZE=$(PORT_CLOCK_GROUP_SIZE) \
+	PORT_CLOCK_REACH=$(PORT_CLOCK_REACH) PORT_CLOCK_CHOICES=$(PORT_CLOCK_CHOICES) PORT_CLOCK_TRIES=$(PORT_CLOCK_TRIES) \
+	PORT_CLOCK_WINDOW=$(PORT_CLOCK_WINDOW) PORT_CLOCK_BUFFER_SIZES='$(PORT_CLOCK_BUFFER_SIZES)' \
+	PORT_CLOCK_TRIM_CELLS='$(PORT_CLOCK_TRIM_CELLS)' PORT_CLOCK_GROUP_SPAN=$(PORT_CLOCK_GROUP_SPAN) \
+	PORT_CLOCK_SLEW_SS=$(PORT_CLOCK_SLEW_SS) PORT_CLOCK_TAP_GROUPS=$(PORT_CLOCK_TAP_GROUPS) \
+	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_CELLS='$(HOLD_CELLS)' ECO_SETUP_ARGS='$(ECO_SETUP_ARGS)' \
 	ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)' ROUTE_LAYER_ADJUSTMENT='$(ROUTE_LAYER_ADJUSTMENT)' FILL_CELLS='$(FILL_CELLS)'
 
 SIGNOFF_DIR := $(BUILD)/signoff
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-BACKEND_COMMON := $(LAYOUT_COMMON) flow/backend.mk tools/backend.mk $(LAYOUT_SDC_FILES)
+BACKEND_COMMON := $(LAYOUT_COMMON) flow/port_clock.tcl flow/backend.mk tools/backend.mk $(LAYOUT_SDC_FILES)
 
 .PHONY: cts route final gds eco slack clock-report
 
@@ -128,5 +153,5 @@ clock-report: $(LAYOUT_DIR)/7_eco.odb
 		$(call run_layout,checks/clock_report.tcl,$(LAYOUT_DIR)/clock_report_func.log,$(LAYOUT_THREADS))
 	env $(CLOCK_REPORT_ENV) SDC_FILE=constraints/shift.sdc \
 		$(call run_layout,checks/clock_report.tcl,$(LAYOUT_DIR)/clock_report_shift.log,$(LAYOUT_THREADS))
-	@grep -h "^clock report\|^group\|^sram\|^port\|^other\|^gated\|^free\|^bank\|^g_\|^PASS\|^FAIL" \
+	@grep -h "^clock report\|^group\|^sram\|^port\|^other\|^gated\|^free\|^row\|^bank\|^g_\|^PASS\|^FAIL" \
 		$(LAYOUT_DIR)/clock_report_func.log $(LAYOUT_DIR)/clock_report_shift.log

@@ -309,6 +309,11 @@ for {set bank 0} {$bank < $banks} {incr bank} {
     [expr {[lindex $trimmed($bank) 1] eq "" ? "" : " through [lindex $trimmed($bank) 1]"}]]
 }
 
+# registers at the ports, hung at the mean arrival
+if {$::env(PORT_CLOCK_GROUPS)} {
+  source [file join [file dirname [info script]] port_clock.tcl]
+}
+
 # port budgets now count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

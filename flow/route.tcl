@@ -22,7 +22,11 @@ file delete $congestion $congestion.incremental
 global_route -congestion_report_file $congestion -verbose
 puts "route: [overflow $congestion] gcell edges over capacity after global routing"
 
-# timing on the global routes
+# Timing on the global routes. The constraints are read again, because the
+# register that the port budgets count from is picked by its arrival, and a
+# pick made on the placement estimate can sit well off the mean here.
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -34,11 +38,6 @@ release_scan_enable
 repair_design
 hold_scan_enable
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-release_scan_enable
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
-set_dont_use $::env(HOLD_CELLS)
-hold_scan_enable
 detailed_placement
 check_placement -verbose
 global_connect
