@@ -81,7 +81,6 @@ BACKEND_ENV = $(LAYOUT_ENV) DONT_USE_CELLS='$(DONT_USE_CELLS) $(RVT_FLOPS)' PORT
 	ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)' ROUTE_LAYER_ADJUSTMENT='$(ROUTE_LAYER_ADJUSTMENT)' FILL_CELLS='$(FILL_CELLS)'
 
 SIGNOFF_DIR := $(BUILD)/signoff
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 BACKEND_COMMON := $(LAYOUT_COMMON) flow/port_clock.tcl flow/backend.mk tools/backend.mk $(LAYOUT_SDC_FILES)
 
 .PHONY: cts route final gds eco slack clock-report
@@ -128,11 +127,9 @@ $(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOU
 	cp $$input $(LAYOUT_DIR)/7_eco.odb
 
 # picture of the routed design, drawn like the placed one
-$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
-	env $(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-		openroad -no_splash -gui flow/picture.tcl > $(LAYOUT_DIR)/final_picture.log 2>&1 \
-		|| { tail -n 20 $(LAYOUT_DIR)/final_picture.log; exit 1; }
-	@test -s $@
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/picture.py $(PLATFORM_MANIFEST)
+	$(KLAYOUT_PYTHON) flow/picture.py --platform $(PLATFORM_MANIFEST) --def $< --png $@ \
+		> $(LAYOUT_DIR)/final_picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/final_picture.log; exit 1; }
 
 # the cells' layouts merged into the routed DEF by KLayout; the banks stay abstract
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py $(PLATFORM_MANIFEST)

@@ -73,14 +73,14 @@ $(LAYOUT_DIR)/3_place.sum: $(LAYOUT_DIR)/2_pdn.odb FORCE
 $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v &: $(LAYOUT_DIR)/3_place.sum
 	env $(LAYOUT_ENV) $(call run_layout,flow/place.tcl,$(LAYOUT_DIR)/3_place.log,$(PLACE_THREADS))
 
-# picture of the placed design, drawn by OpenROAD's viewer from the DEF
+# picture of the placed design, drawn by KLayout from the DEF
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 picture: $(LAYOUT_DIR)/3_place.png
 
-$(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.def flow/picture.tcl
-	env $(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-		openroad -no_splash -gui flow/picture.tcl > $(LAYOUT_DIR)/3_place_picture.log 2>&1 \
-		|| { tail -n 20 $(LAYOUT_DIR)/3_place_picture.log; exit 1; }
-	@test -s $@
+$(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.def flow/picture.py $(PLATFORM_MANIFEST)
+	$(KLAYOUT_PYTHON) flow/picture.py --platform $(PLATFORM_MANIFEST) --def $< --png $@ \
+		> $(LAYOUT_DIR)/3_place_picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/3_place_picture.log; exit 1; }
 
 # the project's own check of the placed design against the floorplan and scan targets
 FLOORPLAN_CHECK = python3 checks/floorplan_check.py \
