@@ -63,12 +63,12 @@ own-checks: final
 	done; \
 	test $$failed -eq 0
 
-# whole sign-off of the routed layout
-signoff: gds $(SYNTH_DIR)/$(DESIGN_TOP).v
+# whole sign-off of the routed layout, with the hand-off views that it
+# compares with the committed ones
+signoff: gds handoff $(SYNTH_DIR)/$(DESIGN_TOP).v
 	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
-# the README's picture, drawn from the routed layout and shrunk, since the
-# viewer leaves out cells that are smaller than a pixel
+# the README's picture, drawn from the routed layout at its final width
 readme-picture: $(LAYOUT_DIR)/final.png
 	mkdir -p doc/images
-	convert $< -resize 640x doc/images/layout.png
+	cp $< doc/images/layout.png

@@ -2,25 +2,62 @@
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_TOP),.lef .v .spef .sdc)
-HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib)
-HANDOFF_ENV = $(BACKEND_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_MODES := func shift
+HANDOFF_PHYSICAL := $(addprefix $(HANDOFF_DIR)/$(DESIGN_TOP),.lef .v .spef)
+HANDOFF_SDCS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc)
+HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode)_%.lib))
+HANDOFF_PINS := $(HANDOFF_DIR)/$(DESIGN_TOP)_pins.txt
 
-.PHONY: handoff
+# The abstract blocks every layer up to M8 over the die, M8 because the
+# block's own mesh fills it. M9 holds only the supply straps, which are pins.
+HANDOFF_BLOCKED_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+HANDOFF_ENV = $(BACKEND_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_BLOCKED_LAYERS='$(HANDOFF_BLOCKED_LAYERS)'
 
-$(HANDOFF_VIEWS) &: $(LAYOUT_DIR)/7_eco.odb flow/handoff.tcl
+# the views that are committed under views/ and compared on every sign-off run
+HANDOFF_COMMITTED := $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_LIBS) $(HANDOFF_PINS)
+
+.PHONY: handoff handoff-views handoff-readback
+
+handoff: $(HANDOFF_PHYSICAL) $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_PINS) $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+
+$(HANDOFF_PHYSICAL) &: $(LAYOUT_DIR)/7_eco.odb flow/handoff.tcl
 	mkdir -p $(HANDOFF_DIR)
-	env $(HANDOFF_ENV) HANDOFF_CORNER=none \
-		$(call run_layout,flow/handoff.tcl,$(HANDOFF_DIR)/views.log,$(LAYOUT_THREADS))
-	@! grep -q "^set_driving_cell" $(HANDOFF_DIR)/$(DESIGN_TOP).sdc
+	env $(HANDOFF_ENV) HANDOFF_STEP=physical \
+		$(call run_layout,flow/handoff.tcl,$(HANDOFF_DIR)/physical.log,$(LAYOUT_THREADS))
 
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(HANDOFF_VIEWS)
-	env $(HANDOFF_ENV) HANDOFF_CORNER=$* \
-		$(call run_layout,flow/handoff.tcl,$(HANDOFF_DIR)/$*.log,$(LAYOUT_THREADS))
-	@grep -q "cell *( *\"*$(DESIGN_TOP)" $@ || { echo "handoff: no cell $(DESIGN_TOP) in $@"; exit 1; }
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(HANDOFF_PHYSICAL) constraints/%.sdc constraints/derates.sdc
+	env $(HANDOFF_ENV) SDC_FILE=constraints/$*.sdc HANDOFF_STEP=constraints HANDOFF_MODE=$* \
+		$(call run_layout,flow/handoff.tcl,$(HANDOFF_DIR)/$*_sdc.log,$(LAYOUT_THREADS))
+	@! grep -q "^set_driving_cell\|^source" $@ || { echo "handoff: $@ keeps a driver or a sourced file"; exit 1; }
+
+# one session for each mode and corner, named as oqb_MODE_CORNER.lib
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(HANDOFF_SDCS)
+	env $(HANDOFF_ENV) HANDOFF_STEP=liberty HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
+		HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
+		$(call run_layout,flow/handoff.tcl,$(HANDOFF_DIR)/$*_lib.log,$(LAYOUT_THREADS))
+	@grep -q "cell *( *\"*$(DESIGN_TOP)\"* *)" $@ || { echo "handoff: no cell $(DESIGN_TOP) in $@"; exit 1; }
+
+$(HANDOFF_PINS): $(LAYOUT_DIR)/final.def flow/pin_order.py
+	mkdir -p $(HANDOFF_DIR)
+	python3 flow/pin_order.py --def $< --out $@
 
 $(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(LAYOUT_DIR)/final.gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
+
+# copies the views just built over the committed ones
+handoff-views: handoff
+	mkdir -p views
+	cp $(HANDOFF_COMMITTED) views/
+
+# Each view read by the kind of tool that takes it at the top, the Liberty's
+# port arcs against the block's own timing, and the GDS by KLayout. It reads
+# whatever HANDOFF_DIR holds and builds nothing, so that it can be pointed at
+# a copy.
+handoff-readback:
+	$(KLAYOUT_PYTHON) checks/handoff_readback.py --views $(HANDOFF_DIR) --top $(DESIGN_TOP) \
+		--def $(LAYOUT_DIR)/final.def --platform $(PLATFORM_MANIFEST) \
+		--modes '$(HANDOFF_MODES)' --corners '$(HANDOFF_CORNERS)' --pin-layers '$(PIN_LAYERS)' \
+		--blocked-layers '$(HANDOFF_BLOCKED_LAYERS)' \
+		--layout-command '$(call run_layout,SCRIPT,LOG,$(LAYOUT_THREADS))'

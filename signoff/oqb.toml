@@ -1,4 +1,4 @@
-include = ["signoff/oqb.limits.toml", "signoff/faults.toml"]
+include = ["signoff/oqb.limits.toml", "signoff/faults.toml", "signoff/handoff.toml"]
 design = "design.json"
 
 [files]
