@@ -17,6 +17,7 @@ include flow/backend.mk
 include flow/handoff.mk
 include tb/bench.mk
 include tb/columns.mk
+include tb/counters.mk
 include model/model.mk
 include checks/own.mk
 include checks/checks.mk
@@ -40,7 +41,7 @@ check-scan-placed: $(LAYOUT_DIR)/3_place.v
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(LAYOUT_DIR)/3_place.v
 
 # every landing: sources, the flow through placement, equivalence and the own checks
-CI_STEPS := model-test columns columns-sim ci-signoff place check-floorplan check-floorplan-selftest check-vt-placed \
+CI_STEPS := model-test columns columns-sim counters ci-signoff place check-floorplan check-floorplan-selftest check-vt-placed \
 	check-vt-selftest equivalence early check-scan-placed check-scan-selftest check-reset-x check-reset-x-selftest
 
 ci:
@@ -64,9 +65,11 @@ own-checks: final
 	test $$failed -eq 0
 
 # whole sign-off of the routed layout, with the hand-off views that it
-# compares with the committed ones
+# compares with the committed ones (SIGNOFF_ARGS=--record renews the record)
+SIGNOFF_ARGS ?=
+
 signoff: gds handoff $(SYNTH_DIR)/$(DESIGN_TOP).v
-	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # the README's picture, drawn from the routed layout at its final width
 readme-picture: $(LAYOUT_DIR)/final.png

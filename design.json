@@ -50,8 +50,8 @@
       "+test=bank_reuse",
       "+test=control",
       "+test=drops",
-      "+test=reset",
-      "+test=backpressure",
+      "+test=reset+reset_stream",
+      "+test=backpressure+fifo_fill",
       "+test=ordering"
     ]
   },

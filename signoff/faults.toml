@@ -32,7 +32,7 @@ fails = "bench:run/test=drops"
 [[fault]]
 name = "reset_not_held"
 patch = "tests/cases/faults/reset_not_held.patch"
-fails = "bench:run/test=reset"
+fails = "bench:run/test=reset+reset_stream"
 
 # S1, a port that switches columns before G+5
 [[fault]]

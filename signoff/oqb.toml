@@ -47,3 +47,9 @@ lib = ["build/platform/lib/TT/*.lib"]
 [[corner]]
 name = "FF"
 lib = ["build/platform/lib/FF/*.lib"]
+
+# counters carried past two bytes and read back by control cells (make counters)
+[[extra_bench]]
+top = "oqb_counters_tb"
+files = ["tb/oqb_counters_tb.sv"]
+plusargs = ["+drops=65600"]

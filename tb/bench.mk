@@ -8,7 +8,8 @@ BENCH_MODELS := tb/fakeram_256x64.v $(addprefix $(BENCH_CELLS)/,asap7sc7p5t_SEQ_
 	asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v)
 BENCH_FILES := $(BENCH_RTL) $(BENCH_MODELS) tb/oqb_tb.sv
 BENCH_PERIOD := 1.176
-BENCH_RUNS := workload random.1 random.2 single_input contention pool_full bank_reuse control drops reset backpressure ordering
+BENCH_RUNS := workload random.1 random.2 single_input contention pool_full bank_reuse control drops reset+reset_stream \
+	backpressure+fifo_fill ordering
 BENCH_BIN := $(BENCH_DIR)/verilator/oqb_tb
 
 # run names to plusargs, random.2 giving +test=random +seed=2
