@@ -515,12 +515,48 @@ floor adds 5 ps for what routing changes in the tree. The write and address
 paths into the SRAMs pay for the advance from their slack, and the read path
 gains it. Hold into the SRAMs is judged at FF with the macro's 10% derate.
 
+Port budgets count from the mean clock arrival of all registers, so the
+registers at the ports are hung on the tree where their own mean arrival is
+that mean. Once the tree is built, the registers on timed paths from the data
+inputs or to the outputs are gathered into groups. Each row's capture gate
+is one group as it stands, with the subtree that the builder made behind it.
+The free port registers (grants, egress stream, ``eg_ready`` state and the
+strap register) are split by place into groups of at most 16 within 40 um,
+each behind a buffer of its own. One group at a time is hung from the nearby
+tree net whose measured result comes closest to the other registers' mean at
+SS and FF, with a buffer size and a delay cell ahead of it where they help.
+No tree net takes more than two groups, and groups pushed more than 5 ps off
+by later ones are hung again in two more passes. A pick that slows a clock
+edge past 60 ps at SS is refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port registers against the mean arrival at SS (run 009)
+     - Grid A
+     - Grid B
+   * - Group means on the tree's estimate
+     - -5.5 to +14.2 ps
+     - -7.1 to +26.1 ps
+   * - Row capture registers, routed
+     - -4.8 to +14.8 ps
+     - -5.7 to +9.9 ps
+   * - All port registers, routed
+     - -9.3 to +14.8 ps
+     - -10.4 to +22.3 ps
+
+The routed window is stated by the clock report (``make clock-report``),
+and the clocks check of sign-off bounds it at every corner. The window
+narrows only a little on the routes, because the routed clock wires differ
+from the estimate that placed the groups. What sets the row inputs' margin is
+hold repair, below.
+
 Every port that meets logic gets a buffer beside its pin before the tree is
 built. Design repair and hold repair run with ``scan_en`` out of its case
 analysis, so that it keeps its buffer tree and hold on the shift paths is
-repaired in function. Setup is repaired with 20 ps of margin after the clock tree and again on
-the global routes.
-The hold margin shrinks as the parasitics firm up.
+repaired in function. Setup is repaired with 40 ps of margin after the clock
+tree and again on the global routes. Hold is repaired after the tree and in
+the ECO, with a margin that shrinks as the parasitics firm up.
 
 .. list-table::
    :header-rows: 1
@@ -531,15 +567,16 @@ The hold margin shrinks as the parasitics firm up.
    * - Clock tree
      - Estimated from placement
      - 15 ps
-   * - Routing
-     - Global routes
-     - 10 ps
    * - ECO
-     - Sign-off's extraction
+     - The flow's extraction of the routes
      - 5 ps
 
 The placement estimate reads the routed tree's arrivals about 10 ps off, hence
-the largest margin there. The hold delay cells are released for hold repair
+the larger margin there. Hold is not repaired on the global routes, whose
+clock latencies read about 19 ps later than the extracted ones at FF. A
+repair there put some 1,850 delay cells on the row inputs and the scan paths
+that the extracted routes did not need, and cost the row inputs about 50 ps
+of setup margin (run 009). The hold delay cells are released for hold repair
 alone, and the flops stay RVT, as synthesis leaves them.
 
 Routing and finishing
@@ -547,7 +584,7 @@ Routing and finishing
 
 Global routing keeps a fifth of the M2 and M3 capacity for pin access and a
 tenth of M4 to M7. M4 is the banks' pin layer and the top band's horizontal
-layer, and took the last edges over capacity. Setup and hold are repaired
+layer, and took the last edges over capacity. Setup is repaired
 again on the global routes, which are then rerouted incrementally, and the
 run stops if any edge is still over capacity. Detailed routing uses M2 to M7
 for signals. M1 is left to the cell pins and rails, and M8 and M9 to the grid.
@@ -660,6 +697,113 @@ project cover a scan shift simulation through each chain, a four-state
 simulation in which no control output is unknown after reset, and the targets
 that sign-off does not measure. ``make signoff`` runs sign-off and these
 scripts on the routed layout.
+
+Sign-off takes at most twelve bench runs, so two of its entries each run two
+tests in turn (``+test=reset+reset_stream`` and
+``+test=backpressure+fifo_fill``). Each test starts from its own reset and
+draws its own random numbers, so it behaves as it does alone, and a single
+name runs that test only.
+
+``+test=fifo_fill`` stalls the egress 48 times, twice with the beat of each of
+the 24 FIFO positions at the pins. During a stall the FIFO takes the rest of
+the cell at the pins and then every whole cell that fits, so a stall on the
+last beat of a cell leaves all 24 positions full. Once ``eg_ready`` rises,
+every beat held must be presented in consecutive cycles, and each one is
+compared with the scoreboard.
+
+``+test=reset_stream`` pulses ``rst_n`` for one or two cycles on each beat of
+a cell at the egress while the next read is in flight (16 resets), and on a
+stalled, full FIFO (8 resets). Inputs 4 and 9 request in the first cycle out
+of reset and must be granted in cycles *b* + 16 and *b* + 17. The first beat
+at the egress must then be beat 0 of the cell of input 4, both cells must
+leave whole, and no beat from before the reset may appear.
+
+Counter testbench
+~~~~~~~~~~~~~~~~~
+
+A counter moves at most once in eight cycles, so its third byte is first
+reached after 524,288 cycles, which takes longer than sign-off allows a bench
+run. A separate testbench (``oqb_counters_tb``) covers the upper bytes. Inputs
+0, 9 and 13 request without a break and leave their grants unused, so that
+every grant is dropped. Each of them sends one good cell while the low byte of
+its drop count stands at 254 and one at 255, so that other events arrive while
+a carry is pending. Input 4 streams cells and leaves one grant in sixteen
+unused, which keeps the egress ahead of it. After every 1,048,576 drops and at
+the end, the ports stop, every cell leaves, and input 2 reads the counters of
+every other input with control cells. Each reply must match exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Events per counter
+     - Cycles
+     - Time
+   * - ``make counters``
+     - 65,600
+     - 560,049
+     - 12 s
+   * - ``make counters-long``
+     - 16,777,280
+     - 143,169,929
+     - 59 min
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The mutants check of sign-off, in its default draw, catches 29 of 30 mutants
+over all modules (one more is proved equivalent) and 16 of 20 in control
+logic. The five survivors are listed under the check's numbers. Three need
+more counter events than a bench run can give and are caught by the counter
+testbench. The other two cannot be caught by any input sequence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 42
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 93
+     - Bit 7 of the increment of byte 2 of ``dropped[9]`` stuck at 1
+     - ``make counters`` fails: beat 2 of the reply gives 0x810f37 drops
+       where 0x010f37 were made
+   * - 95
+     - Drop event of input 13 stuck at 1 in the carry into byte 2
+     - ``make counters`` fails: the good cell linked at 0xffff drops also
+       moves byte 2, and 0x020f37 is read for 0x010f37
+   * - 100
+     - Bit 6 of byte 2 of ``dropped[0]`` stuck at 0 while the byte holds
+     - ``make counters-long`` fails at the read after 4,194,304 drops
+   * - 10
+     - Clock inverted at the gate of egress FIFO entry 12
+     - Equivalent in function
+   * - 102
+     - Reset removed from ``pipe_bank_sel``
+     - Equivalent
+
+With its clock inverted, the gate of entry 12 samples its enable while
+``clk`` is high and pulses on the falling edge, so the entry loads half a
+cycle early. Its input ``fifo_entry`` comes from registers only, so the entry
+loads the value that it would load at the next rising edge. The early value
+could only be seen if the stream register loaded entry 12 at the end of a
+cycle in which the entry is written, which needs a write at the head together
+with a pop. A write at the head needs the FIFO empty, where no pop is made, or
+full, where no write is made, because every write is for a beat already
+counted in the occupancy, which is at most 24. The entry differs only while
+``scan_en`` is high, which the Interface specification excludes in function.
+
+``pipe_bank_sel`` is a three-stage copy of ``seq_bank_sel``, which keeps its
+reset. Each stage is read either together with the ``pipe_valid`` bit of the
+same stage, which also keeps its reset (the slot release, the FIFO write and
+the command decode), or as the enable or select of data registers (the read
+data registers and ``beat_target_sel``) that are read only with a valid beat
+behind them. A stale select is therefore never used. In function it cannot
+even outlast reset, because reset holds for at least twelve cycles while the
+stages shift in the reset ``seq_bank_sel``. In ``test_mode`` a reset can last
+one cycle, and the stale select is then ignored as described.
+``+test=fifo_fill`` and ``+test=reset_stream`` pass with either mutant in
+place.
 
 RTL freeze
 ----------

@@ -90,3 +90,12 @@ that touch the SRAM rest on its typical-only timing view and are estimates.
      - 0
      - 0
      - 9,543
+   * - :doc:`009 <009_port_clock>`
+     - 1455f43 and 1aa7ef3, grids A and B
+     - Routed, flow's own timing
+     - +88.3 on grid A (+38.5 before)
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - not compared
