@@ -45,13 +45,14 @@ CI_STEPS := model-test columns columns-sim counters ci-signoff place check-floor
 	check-vt-selftest equivalence early check-scan-placed check-scan-selftest check-reset-x check-reset-x-selftest
 
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; begin=$$(date +%s); \
 	for step in $(CI_STEPS); do \
-		echo "== $$step"; \
+		echo "== $$step"; start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "ci step failed: $$step"; fi; \
+		echo "== $$step took $$(($$(date +%s) - start)) s"; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "ci: $$passed passed, $$failed failed in $$(($$(date +%s) - begin)) s"; \
 	test $$failed -eq 0
 
 # the routed layout's own checks, beside the sign-off command
