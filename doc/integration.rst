@@ -2,62 +2,143 @@ Integration notes
 =================
 
 The chip holds sixteen instances of ``oqb``, one per egress column, and all
-of them share one layout. The column number is a static strap on
-``slice_id[3:0]``, tied at the top level and held stable from before reset
-ends. Every instance is placed in R0, so that the row pins keep ascending
-ingress order from the left and the egress pins stay on the bottom edge.
-Ports, cell format and protocol are given in the Interface specification.
+of them share one layout. The block is a hard macro of 230.04 um by
+153.36 um with twelve SRAM banks and about 48,000 standard cells, closed flat
+in ASAP7 on RVT and LVT cells at 850 MHz. The Design plan (Floorplan) derives
+its size. The column number is a static strap on ``slice_id[3:0]``, tied at
+the top level and held stable from before reset ends. Ports, cell format and
+protocol are given in the Interface specification.
 
-The block is 230.04 um wide and 153.36 um tall, with a core of 225.94 um by
-149.04 um. The Design plan (Floorplan) derives both.
+Figures below name the run that produced them. Run 010 is the release run:
+the whole sign-off from a clean checkout of commit 62845b7, the release bars,
+and the hand-off build of the views and their read-back.
 
-Pins
-----
+Placement
+---------
+
+Every instance is placed in R0, side by side in egress-column order, with its
+top edge towards the row buses. R0 keeps the row pins in ascending ingress
+order from the left and the egress pins on the bottom edge. A mirrored
+instance would reverse the row order along the edge, so no other orientation
+is used.
+
+The signal pins sit on the block's own M5 and M7 tracks, which start at
+0.012 um with a 0.048 um pitch and at 0.016 um with a 0.064 um pitch. With
+the chip's tracks laid out the same way from its own origin, an instance's x
+origin must be a multiple of 0.192 um for its pins to fall on them. The M9
+supply straps repeat every 21.6 um, so an instance pitch that is a multiple
+of 43.2 um keeps the straps of all sixteen instances on one chip grid
+(259.2 um, for example, leaves 29.16 um between neighbours). Every pin and
+strap is on a vertical layer, so the y origin is bound only by the
+manufacturing grid.
+
+Pins and abstract
+-----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 14 86
 
    * - Edge
      - Pins
    * - Top
-     - 1,120 pins in sixteen row groups of equal width (14.12 um), in
+     - 1,120 row pins in sixteen groups of 70 at a pitch of 14.112 um, in
        ingress-port order, row 0 at the left. Each group holds its row's
        ``row_req``, ``row_gnt``, ``row_valid``, ``row_start``, ``row_end``
-       and ``row_class`` pins and then its 64 ``row_data`` bits. The pins
-       alternate between M5 and M7, 0.202 um apart on average.
+       and ``row_class`` pins and then its 64 ``row_data`` bits, alternating
+       between M5 and M7 (560 pins on each).
    * - Bottom
-     - ``eg_data``, ``eg_valid``, ``eg_start``, ``eg_end``, ``eg_class`` and
-       ``eg_ready`` at the centre, 0.288 um apart. ``clk``, ``rst_n``,
-       ``slice_id``, ``scan_clk``, ``scan_en`` and ``test_mode`` just left of
-       them. The ``scan_in`` and ``scan_out`` pair of each chain under the
-       middle of one eighth of the width, in chain order from the left.
+     - 94 pins on M5 and M7. ``clk``, ``rst_n``, ``scan_clk``, ``scan_en``,
+       ``test_mode`` and ``slice_id`` lie between x = 101.6 um and 103.9 um,
+       and the egress stream with ``eg_ready`` between 105.2 um and
+       124.8 um. The ``scan_in`` and ``scan_out`` pair of each chain lies
+       under the middle of one eighth of the width, in chain order from the
+       left. The pair of chain 3 lies on both sides of ``clk``.
    * - Left, right
      - None
+   * - Whole height
+     - 21 supply straps on M9 (see Power)
 
 The request and grant of a row sit in that row's group, next to its data, so
-a row's whole interface is within 14.12 um along the edge. The exact pin
-positions are those of the LEF view. Signals inside the block use M1 to M7
-and its supply mesh uses M8 and M9, so no top-level route can cross the block.
-The supply pins are on M9.
+a row's whole interface lies within 14.1 um along the edge. The pin order
+file ``views/oqb_pins.txt`` lists every pin with its edge, its order along
+that edge (from the left on the top and bottom edges), direction, layer, and
+the centre and size of its shape in um. It is written from the final DEF, and
+its shapes are exactly those of the abstract.
 
-Row buses
----------
+The abstract ``views/oqb.lef`` is a ``CLASS BLOCK`` macro with one rectangle
+for each signal pin at the edge and the full length of every supply strap.
+M1 to M8 are obstructed over the whole die, M8 because the block's own mesh
+fills it, so no chip route and no chip strap other than M9 may cross the
+block. M9 holds nothing but the supply straps. The abstract carries no
+antenna figures, since the kit states no antenna rules.
 
-Each row bus passes all sixteen columns without repeater flops. The top level
-may buffer a row, but must carry it from the ingress port's flop to the
-farthest column within the row input budget below. The same holds for each
-grant on its way back to the ingress port. An ingress port requests one column
-at a time, and lowers its request in time after a grant as the Interface
-specification (Request and grant) requires.
+Power
+-----
+
+The block's supply pins are its M9 straps, 1.6 um wide, each running from the
+bottom edge to the top edge. ``VSS`` straps lie at x = 7.452 um + 21.6 um
+*k* (*k* = 0 to 10) and ``VDD`` straps at x = 18.252 um + 21.6 um *k*
+(*k* = 0 to 9), measured between strap centres and the block's origin. The
+chip's M9 must run on exactly these positions and may join a strap anywhere
+along its length. There is no other supply pin.
+
+Static IR drop is shared between the levels, since their drops add. The
+block's share is 2% of the 0.7 V supply per rail (14 mV), from its M9 straps
+to any cell, with each SRAM counted at 2.5 mW more than its Liberty power.
+The chip grid must deliver every instance's straps within the chip's limit
+less that share. Run 010 measured 0.94% on ``VDD`` and 0.80% on ``VSS`` at
+73.88 mW, the power of the workload run at TT. That is about 106 mA for each
+instance and 1.69 A for all sixteen.
+
+Clock
+-----
+
+``clk`` enters at the bottom edge (M5, x = 101.628 um) and drives the
+block's own tree through the clock mux, which selects ``scan_clk`` while
+``test_mode`` is high. The tree's skew is bounded to 30 ps, and the banks are
+clocked ahead of their channel registers on purpose (Design plan, Clock
+tree). The mean clock arrival at the registers, counted from the pin with a
+BUFx4 cell driving it, was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk`` (function)
+     - 350.6 ps
+     - 251.6 ps
+     - 196.0 ps
+   * - ``scan_clk`` (shift)
+     - 359.6 ps
+     - 255.5 ps
+     - 196.5 ps
+
+These are run 010 figures. The Liberty views give the spread of the tree as
+minimum and maximum clock tree path arcs on the clock pin (234 ps to 374 ps
+at SS in function), whose low end is the banks' advanced clock pins.
+
+Every port budget counts from the mean clock arrival at the block's
+registers. The hand-off constraints name one register clock pin as
+``-reference_pin``, which lies within 0.1 ps of that mean at SS, TT and FF.
+The chip's tree must therefore take each instance's ``clk`` pin as a sink
+with the insertion delay above, so that the mean arrival inside every
+instance matches the clock at the ingress and egress port registers. Any
+skew left between them is taken from the port budgets below, and on the hold
+side from the zero minimum delays. The sixteen instances share one layout and
+so have equal insertion delays.
+
+The Liberty's setup and hold checks already hold the block's 5% on-chip
+variation, and its clock-to-output arcs do not. The chip must apply its own
+5% cell and net derates to the instance as to any cell, and no check derate.
 
 Port budgets
 ------------
 
-The budgets are the specification's and count from the mean clock arrival at
-the block's port registers. The top-level clock tree must balance the
-instance clock pins so that this mean arrival matches the clock at the ingress
-and egress port registers. Minimum delays are 0 ps on all ports.
+The budgets are the specification's. Minimum delays are 0 ps on all ports.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +164,7 @@ and egress port registers. Minimum delays are 0 ps on all ports.
      - out
      - 530 ps output delay
      - 611 ps from the stream flop
-   * - ``slice_id``, ``scan_in``
+   * - ``slice_id``, ``scan_in``, ``rst_n``
      - in
      - 765 ps input delay
      - 376 ps
@@ -94,71 +175,136 @@ and egress port registers. Minimum delays are 0 ps on all ports.
 
 The inside figures are the period of 1,176 ps less the outside delay and the
 setup uncertainty of 35 ps. Each input reaches a flop and each output leaves
-one through buffers and inverters alone. ``rst_n`` is asynchronous, so its
-path to the synchronizer is only bounded to two periods (2,352 ps), the
-765 ps input delay included, and has no hold check.
+one through buffers and inverters alone. In shift mode every port is timed
+against ``scan_clk`` with 4 ns of input and output delay.
 
-Reset and test mode
--------------------
+Each row bus passes all sixteen columns without repeater flops. The top level
+may buffer a row, but must carry it from the ingress port's flop to the
+farthest column within the 765 ps input delay at SS, and each grant back to
+its ingress port within the 765 ps output delay. An ingress port requests one
+column at a time and lowers its request after a grant as the Interface
+specification (Request and grant) requires.
+
+Reset
+-----
 
 ``rst_n`` is asynchronous at the pin and may be shared by all sixteen
-instances, since each instance synchronizes it to ``clk``. The block stays in
+instances, since each instance synchronizes it to ``clk`` in two flops. Its
+path to the first synchronizer stage is bounded to two periods (2,352 ps),
+the 765 ps input delay included, and has no hold check. The block stays in
 reset for at least twelve cycles after the synchronized release, makes no
 grant and takes no beat during reset, and loses any cell granted before it.
 The egress port must discard a cell cut short by reset. The cycle-level
 behaviour is given in the Interface specification (Reset).
 
-In function ``test_mode`` and ``scan_en`` are tied low. For scan shift,
-``test_mode`` is held high, which selects ``scan_clk`` (100 MHz, asynchronous
-to ``clk``) and bypasses the reset synchronizer so that ``rst_n`` acts
-directly. Each instance has eight chains of 1,629 flops from
-``scan_in[7:0]`` to ``scan_out[7:0]``, so the sixteen columns give 128 chains.
-In shift mode all ports are timed against ``scan_clk`` with 4 ns of input and
-output delay.
+Scan
+----
 
-Power
+In function ``test_mode`` and ``scan_en`` are tied low, and every
+``scan_out`` pin is low. For scan, ``test_mode`` is held high, which selects
+``scan_clk`` (100 MHz, asynchronous to ``clk``) at the root of the tree and
+bypasses the reset synchronizer so that ``rst_n`` acts directly.
+``scan_en`` high shifts and low captures, both on ``scan_clk``, and the clock
+gates pass the clock while it is high.
+
+Each instance has eight chains of 1,629 flops (13,032 in all), chain *k*
+from ``scan_in[k]`` to ``scan_out[k]``. The flops are split by position into
+eight strips of equal count, chain 0 in the leftmost, and each chain runs up
+the left half of its strip and down the right half. Every chain inverts,
+since each scan flop passes its data on from QN and a chain holds an odd
+number of them. The flop order along each chain follows from the final
+netlist. The sixteen columns give 128 chains.
+
+Views
 -----
 
-Static IR drop is shared between the levels, since their drops add. The
-block's share is 2% of the 0.7 V supply per rail (14 mV), measured from its
-M9 supply pins, with each SRAM counted at 2.5 mW. The chip grid must deliver
-the block's pins within the chip's remaining share. The twelve SRAMs alone
-draw about 43 mA per instance. The standard-cell share follows from the power
-of the workload run.
-
-The block is closed without SLVT cells, in its clock tree and hold repair
-too, and is held to an RVT share of at least 30% of its instances for the
-chip's leakage budget.
-
-Hand-off views
---------------
-
-``make handoff`` builds the views from the routed database into
-``build/handoff``.
+``make handoff`` builds the views from the final database into
+``build/handoff``. The LEF, the Liberty views and the pin order file are
+also committed under ``views/``, and every sign-off run builds them again and
+compares the two.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 52 26
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - Layout of the block with the standard cells merged. The kit holds no
-       GDS of the SRAM macro, so its instances carry no layout.
-   * - LEF
-     - Abstract with pins, M1 to M7 obstructions and the M9 supply pins
-   * - Liberty
-     - Timing models at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C), one
-       file per corner, each written in a session that holds only its own
-       corner
-   * - Netlist
-     - Final Verilog netlist with scan chains stitched
-   * - SPEF
-     - Extracted parasitics of the routed block
-   * - SDC
-     - Constraints of the ``func`` mode with the port budgets above, as
-       resolved on the routed clock tree, without the stand-in input
-       drivers. The ``shift`` mode is ``constraints/shift.sdc``.
+     - Corners and modes
+   * - ``oqb.gds``
+     - Layout with the standard cells merged and a label on every pin. The
+       kit holds no layout of the SRAM macro, so its twelve instances are
+       empty ``fakeram_256x64`` cells, a black box for the chip's merge.
+     - n/a
+   * - ``oqb.lef``
+     - Abstract, as above
+     - n/a
+   * - ``oqb_func_SS.lib``, ``oqb_func_TT.lib``, ``oqb_func_FF.lib``
+     - Timing model of the ports, written in a session that holds its
+       corner alone, from the hand-off constraints without input drivers
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C), function
+   * - ``oqb_shift_SS.lib``, ``oqb_shift_TT.lib``, ``oqb_shift_FF.lib``
+     - As above, timed against ``scan_clk``
+     - SS, TT, FF, scan shift
+   * - ``oqb.v``
+     - Final netlist with the scan chains stitched, tap and fill cells
+       included. These have no Liberty view, so a timer reads them as black
+       boxes.
+     - n/a
+   * - ``oqb.spef``
+     - Parasitics of the routed block. The kit has one set of extraction
+       rules, so one file serves every corner.
+     - SS, TT, FF
+   * - ``oqb_func.sdc``, ``oqb_shift.sdc``
+     - The block's constraints as resolved on the routed tree, with the
+       reference register of the budgets and a comment on each budget's
+       reason. They source no file and set no input driver.
+     - function, scan shift
+   * - ``oqb_pins.txt``
+     - Pin order, as above
+     - n/a
 
-The Liberty arcs are taken from the ``clk`` pin and include the block's
-clock insertion delay. The SRAM figures inside the block rest on a
-typical-only model and are estimates.
+``make handoff-readback`` reads each view with the kind of tool that takes it
+at the top level. The layout tool reads the abstract with each Liberty view
+around a wrapper of the block, the timer reads each SDC with the netlist and
+SPEF at each corner, and KLayout reads the GDS. It also compares the rising
+and falling arcs of a few ports in each Liberty view with the block's own
+timing of the same paths. In run 010 all 56 items passed. The SDC read back
+clean in both modes at all three corners, and the arcs agreed within 2.34 ps
+at SS, 0.97 ps at TT and 0.48 ps at FF in function, and within 1.88 ps in
+shift. Without the input drivers that stand in for the chip's, the block's
+worst setup slack reads +96.6 ps at SS and its worst hold +5.9 ps at FF in
+function, against the sign-off figures of +88.1 ps and +7.0 ps with them.
+
+Estimates from the SRAM model
+-----------------------------
+
+The SRAM macro has a typical timing view only, derated by 10% at every
+corner. These figures rest on it and are estimates:
+
+- every path through a bank inside the block (the read into the channel
+  registers, and the write, address and enable paths with their hold at the
+  bank's inputs)
+- the banks' clock advance, and the low end of the Liberty's clock tree path
+  arcs
+- the banks' power, and with it the IR drop and the current above
+
+No port arc passes through a bank, so the Liberty's port checks and
+clock-to-output arcs do not rest on the SRAM view.
+
+Known limits
+------------
+
+- The SRAM macro has no layout, so the GDS holds it as an empty cell, and DRC
+  and LVS take it as a black box.
+- At SS the Liberty views' hold arcs and late clock-to-output arcs are up to
+  2.3 ps short of the open timer's figures for the same paths (run 010),
+  within the read-back's limit of 1% of the arc. The layout tool, which
+  writes the views, sees a sharper slew on the clock root net, so its late
+  clock arrives about 2 ps earlier. On the layout of run 008's flow two hold
+  arcs of ``row_valid[8]`` were just over that limit. The difference is under
+  1 ps at TT and FF.
+- The SPEF comes from the flow's extraction, not from the sign-off command's.
+- The abstract has no antenna figures.
+- In each mode the timer reports the clock port of the other mode without an
+  input delay (``scan_clk`` in function, ``clk`` in shift). That clock is
+  stopped by ``test_mode`` and reaches no register.

@@ -751,11 +751,14 @@ every other input with control cells. Each reply must match exactly.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The mutants check of sign-off, in its default draw, catches 29 of 30 mutants
-over all modules (one more is proved equivalent) and 16 of 20 in control
-logic. The five survivors are listed under the check's numbers. Three need
-more counter events than a bench run can give and are caught by the counter
-testbench. The other two cannot be caught by any input sequence.
+With the testbench alone, the mutants check of sign-off, in its default
+draw, catches 29 of 30 mutants over all modules (one more is proved
+equivalent) and 16 of 20 in control logic. The five survivors are listed
+under the check's numbers. Three need more counter events than a bench run
+can give and are caught by the counter testbench, which sign-off also runs
+as a second bench at 65,600 events. With it the check catches 18 of 20 in
+control logic (run 010). The other two cannot be caught by any input
+sequence.
 
 .. list-table::
    :header-rows: 1

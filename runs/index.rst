@@ -99,3 +99,12 @@ that touch the SRAM rest on its typical-only timing view and are estimates.
      - 0
      - 0
      - not compared
+   * - :doc:`010 <010_release>`
+     - 6f2199d and 62845b7
+     - Release 1.0: whole sign-off from a clean build, SIGNOFF PASS
+     - +88.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 9,461
