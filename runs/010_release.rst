@@ -21,8 +21,9 @@ release run beside it, ``signoff run signoff/oqb.toml --release`` at
    SIGNOFF FAIL oqb (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, levels
 
 The worst setup slack had moved by design (run 009), so the record was
-renewed. ``make signoff SIGNOFF_ARGS=--record`` ran alone at commit 62845b7,
-which changes only how ``make ci`` reports its time, on the same build. Every
+renewed. ``make signoff SIGNOFF_ARGS=--record`` ran on the same build at
+commit 62845b7, which changes only how ``make ci`` reports its time, with the
+CI dry run below sharing the machine for its first 13 minutes. Every
 layout stage was up to date, so the sign-off command judged the layout that
 the clean build made. It ended in SIGNOFF PASS, and the own checks passed
 (floorplan, Vt, scan shift through eight chains of 1,629 flops, and the

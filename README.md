@@ -16,9 +16,10 @@ buffers are drawn under the units, so pink shows only where no unit's cells
 lie.
 
 **Release 1.0.** The release run 010 built the block from a clean checkout
-of commit 62845b7 into an empty `build/`. `make signoff` with `--record`
-ended in SIGNOFF PASS (30 checks passed; frozen, antenna, levels and record
-not applicable), and the project's own checks passed.
+of commit 6f2199d into an empty `build/`. On that build, `make signoff`
+with `--record` at commit 62845b7, which changes only the CI report, ended in
+SIGNOFF PASS (30 checks passed; frozen, antenna, levels and record not
+applicable), and the project's own checks passed.
 `signoff run signoff/oqb.toml --release` then ended in @@RELEASE@@.
 `signoff/pending` and `tb/pending` are empty. What remains open is listed
 under Open items.
