@@ -69,8 +69,8 @@ if {$step eq "physical"} {
 }
 
 # Constraints of one mode as the chip will read them: resolved on the routed
-# tree at every corner, without the sourced helper, without the drivers that
-# stand in for the chip's, and with one command for each budget.
+# tree at every corner, without the sourced arrival procedures, without the
+# drivers that stand in for the chip's, and with one command for each budget.
 if {$step eq "constraints"} {
   set mode $::env(HANDOFF_MODE)
   set corners {SS TT FF}
