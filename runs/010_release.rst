@@ -45,7 +45,15 @@ With the counter testbench as a second bench, the mutants check caught 29 of
 testbench alone, which is what a release counts).
 
 ``signoff run signoff/oqb.toml --release`` then ran alone on the same build
-against the renewed record. @@RELEASE@@
+against the renewed record. It ended in SIGNOFF PASS with nothing open:
+
+.. code-block:: text
+
+   PASS  clocks       10 of 10 items passed, 2691 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 210 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS oqb: 31 passed; not applicable: frozen, antenna, levels
 
 .. list-table::
    :header-rows: 1

@@ -20,7 +20,9 @@ of commit 6f2199d into an empty `build/`. On that build, `make signoff`
 with `--record` at commit 62845b7, which changes only the CI report, ended in
 SIGNOFF PASS (30 checks passed; frozen, antenna, levels and record not
 applicable), and the project's own checks passed.
-`signoff run signoff/oqb.toml --release` then ended in @@RELEASE@@.
+`signoff run signoff/oqb.toml --release` then ended in SIGNOFF PASS with
+nothing open (31 checks passed, the record check among them; frozen,
+antenna and levels not applicable).
 `signoff/pending` and `tb/pending` are empty. What remains open is listed
 under Open items.
 
