@@ -19,6 +19,7 @@ include tb/bench.mk
 include tb/columns.mk
 include tb/counters.mk
 include model/model.mk
+include eco/eco.mk
 include checks/own.mk
 include checks/checks.mk
 
