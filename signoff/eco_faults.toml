@@ -1,0 +1,1 @@
+# faults in the logic that release 1.1 adds

@@ -1,0 +1,1 @@
+# views of release 1.1, from the ECO database
