@@ -6,7 +6,8 @@ egress column and delivers them to that column's egress port. Cells are
 written into a shared pool of ``NUM_BANKS`` single-port banks, linked into one
 queue per ingress row, and read out one cell every eight cycles. This document
 gives what is seen at the ports and what the configuration registers hold,
-fully enough to verify the block from its pins.
+fully enough to verify the block from its pins. It covers releases 1.0 and
+1.1, which differ only in opcode 3 of the control cells (see Release 1.1).
 
 Cycles are counted in periods of ``clk``. Cycle *n* is the period that begins
 with rising edge *n*. An input is sampled at the rising edge that ends the
@@ -254,17 +255,27 @@ sends an eight-beat reply with ``eg_class`` high on beat 0.
 
    * - Opcode
      - Command
+     - Release
      - Effect
    * - 1
      - Set cap
+     - 1.0
      - ``cap[target]`` becomes ``value`` if 1 <= ``value`` <= *P*; otherwise
        nothing changes and the status is 2
    * - 2
      - Read counters
+     - 1.0
      - None
+   * - 3
+     - Set every cap
+     - 1.1
+     - Every ``cap[i]`` becomes ``value`` if 1 <= ``value`` <= *P*;
+       otherwise no cap changes and the status is 2
    * - other
      - None
-     - Status 1
+     - 1.0
+     - Status 1. These are the opcodes that the release does not define, so
+       in release 1.0 they include opcode 3.
 
 Every command, good or bad, is answered. A cap below an input's count drops
 nothing and withholds grants to that input until its count falls below the
@@ -345,7 +356,8 @@ number of cells of that input that leave the egress ahead of the reply.
 ``accepted[i]`` and ``dropped[i]`` count a cell granted in cycle *G* from
 cycle *G* + 12.
 
-A cap written in cycle *E* governs every allocation from cycle *E* + 2 on.
+A cap written in cycle *E*, by opcode 1 or 3, governs every allocation from
+cycle *E* + 2 on.
 The reply's beat 0 is presented no earlier than cycle *E* + 2, so every grant
 seen at the pins after the reply's beat 0 first appears obeys the new cap.
 Grants made under the old cap stand and count against the new one.
@@ -424,3 +436,36 @@ These hold in every cycle and are asserted in the RTL:
 - No input is granted while its count is at or above its cap.
 - Every slot belongs to exactly one of the free pool, a write window, a queue
   or a read.
+
+Release 1.1
+-----------
+
+Release 1.1 adds opcode 3 (Set every cap) and changes nothing else. Every
+other opcode, defined or not, and every port, cell, register and timing rule
+behave as in release 1.0.
+
+.. list-table:: Changes from release 1.0
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Opcode
+     - Release 1.0
+     - Release 1.1
+   * - 3
+     - Unknown, no effect, status 1
+     - Set every cap, status 0 or 2
+
+Opcode 3 sets the cap of all sixteen inputs at once. When 1 <= ``value`` <=
+*P*, every ``cap[i]`` becomes ``value`` and the status is 0. Otherwise no cap
+changes and the status is 2. ``target`` names only the input whose registers
+the reply gives.
+
+The reply has the same content as the reply to opcode 1. Beat 2 gives
+``cap[target]`` after the command, which is ``value`` when the status is 0.
+The counters in beats 1 and 2 (``accepted``, ``sent``, ``dropped`` and
+``count`` of ``target``) are those at the start of cycle *E*.
+
+The new caps govern every allocation from cycle *E* + 2 on, as for opcode 1.
+A grant made under the old caps stands and counts against the new cap of its
+input. An input whose count is at or above the new cap loses no cell, and it
+is not granted again until its count falls below the cap.

@@ -18,6 +18,8 @@ per-source order and deadlock.
      - Runs
    * - ``python3 -m pytest model``
      - The reference model tests
+   * - ``make eco-src`` and ``python3 -m pytest build/eco/src/model``
+     - The reference model tests of release 1.1, on the patched copy
    * - ``python3 model/oqb_model.py --banks 8 9 10 11 12``
      - Seven inputs at full rate against a full-rate egress, one line per bank
        count
@@ -80,6 +82,24 @@ eight beats.
 Reset, scan and the exact cycle of each egress beat in the RTL are not modelled.
 The testbench compares the RTL with the specification, not with these
 internal cycles.
+
+Release 1.1
+~~~~~~~~~~~
+
+The model and its tests stay as in release 1.0. Release 1.1 adds opcode 3
+through a patch that ``make eco-src`` applies to a copy in
+``build/eco/src/model``. In the patched model opcode 3 writes every cap in
+cycle *E*, with the same range check and reply as opcode 1. No change to the
+allocator is needed, because the eligibility register loaded at the start of
+*E* + 1 is the first to see the new caps, and it feeds the allocation of
+*E* + 2.
+
+The added tests cover every cap set by one command, the values 0 and *P* + 1,
+the reply's cap and counters, a cap set below the count of two streaming
+inputs, and a grant allocated in *E* + 1 under the old caps. The cap check of
+the random runs takes opcode 3 as a change of every cap. Opcodes 0, 1, 2 and 4
+to 15 are checked to answer as in release 1.0. Run against the release 1.0
+model, every test of opcode 3 fails.
 
 Bank capacity
 ~~~~~~~~~~~~~

@@ -31,3 +31,60 @@ $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v: $(PLATFORM_MANIFEST) $(ECO_RTL) $(ECO_DESIGN) 
 	mkdir -p $(ECO_SYNTH_DIR)
 	$(call synthesize,$(BUILD)/platform/platform.tcl,$(ECO_SYNTH_DIR),$(DESIGN_TOP),$(FUNC_SDC),$(ECO_RTL))
 	cat $(ECO_SYNTH_DIR)/summary.txt
+
+# changed registers and their cones, from release 1.0's routed netlist and the
+# resynthesized patched RTL
+ECO_CONES := $(ECO_DIR)/cones
+ECO_LAYOUT := $(ECO_DIR)/layout
+
+.PHONY: eco-cones eco-layout
+
+eco-cones: $(ECO_CONES)/cones.tcl
+
+$(ECO_CONES)/cones.tcl: eco/cones.py $(LAYOUT_DIR)/final.v $(SYNTH_DIR)/$(DESIGN_TOP).v $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+	mkdir -p $(ECO_CONES)
+	python3 eco/cones.py --liberty '$(BUILD)/platform/lib/SS/*.lib' \
+		--before $(LAYOUT_DIR)/final.v --before-registers $(SYNTH_DIR)/registers.tsv \
+		--after $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v --after-registers $(ECO_SYNTH_DIR)/registers.tsv \
+		--hold scan_en=0 test_mode=0 --out $(ECO_CONES)/cones.json --tcl $@.new \
+		| tee $(ECO_CONES)/cones.log
+	mv $@.new $@
+
+# The ECO's layout stage: the cones inserted into release 1.0's final database,
+# placed beside their loads, routed and repaired, in function mode.
+ECO_ENV = $(BACKEND_ENV) LAYOUT_DIR=$(ECO_LAYOUT) SDC_FILE=constraints/func.sdc \
+	ECO_START=$(LAYOUT_DIR)/7_eco.odb ECO_CONES=$(ECO_CONES)/cones.tcl ECO_OUTPUT=$(ECO_LAYOUT)/7_eco.odb
+
+eco-layout: $(ECO_LAYOUT)/final.def
+
+$(ECO_LAYOUT)/7_eco.sum: $(LAYOUT_DIR)/7_eco.odb $(ECO_CONES)/cones.tcl FORCE
+	$(call refresh_sum,eco/function_eco.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/7_eco.odb $(ECO_CONES)/cones.tcl,$(ECO_ENV))
+
+$(ECO_LAYOUT)/7_eco.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v &: $(ECO_LAYOUT)/7_eco.sum
+	env $(ECO_ENV) $(call run_layout,eco/function_eco.tcl,$(ECO_LAYOUT)/7_eco.log,$(ROUTE_THREADS))
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def flow/gds.py $(PLATFORM_MANIFEST)
+	$(KLAYOUT_PYTHON) flow/gds.py --platform $(PLATFORM_MANIFEST) --def $< --gds $@ \
+		> $(ECO_LAYOUT)/final_gds.log 2>&1 || { tail -n 20 $(ECO_LAYOUT)/final_gds.log; exit 1; }
+
+$(ECO_LAYOUT)/final.png: $(ECO_LAYOUT)/final.def flow/picture.py $(PLATFORM_MANIFEST)
+	$(KLAYOUT_PYTHON) flow/picture.py --platform $(PLATFORM_MANIFEST) --def $< --png $@ \
+		> $(ECO_LAYOUT)/final_picture.log 2>&1 || { tail -n 20 $(ECO_LAYOUT)/final_picture.log; exit 1; }
+
+.PHONY: eco-gds eco-own-checks
+
+eco-gds: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.png
+
+# the own checks on the ECO's layout, the floorplan's on its final placement
+eco-own-checks: $(ECO_LAYOUT)/final.def $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+	@failed=0; \
+	$(FLOORPLAN_CHECK) --def $(ECO_LAYOUT)/final.def --netlist $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v --settings flow/layout.mk \
+		|| { failed=$$((failed + 1)); echo "own check failed on the ECO: floorplan"; }; \
+	$(MAKE) --no-print-directory check-vt VT_DEF=$(ECO_LAYOUT)/final.def \
+		|| { failed=$$((failed + 1)); echo "own check failed on the ECO: vt"; }; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_LAYOUT)/final.v CHECKS_DIR=$(ECO_DIR)/checks \
+		|| { failed=$$((failed + 1)); echo "own check failed on the ECO: scan"; }; \
+	$(MAKE) --no-print-directory check-reset-x CHECK_RTL_FILES='$(ECO_RTL)' CHECKS_DIR=$(ECO_DIR)/checks \
+		RESET_X_NETLISTS='$(ECO_SYNTH_DIR)/$(DESIGN_TOP).v $(ECO_LAYOUT)/final.v' \
+		|| { failed=$$((failed + 1)); echo "own check failed on the ECO: reset_x"; }; \
+	test $$failed -eq 0

@@ -55,3 +55,9 @@ lib = ["build/platform/lib/FF/*.lib"]
 top = "oqb_counters_tb"
 files = ["tb/oqb_counters_tb.sv"]
 plusargs = ["+drops=65600"]
+
+# release 1.0's final database as make rebuilds it
+[frozen]
+start = "build/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "release 1.1 changes only the D-pin logic of the cap, reply cap and egress FIFO status registers"
