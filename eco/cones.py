@@ -15,7 +15,7 @@ import random
 import re
 import subprocess
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 PATTERNS = 4096
 
@@ -515,6 +515,72 @@ def main():
             if input_pin not in functions[master]:
                 stack.append(input_net)
 
+    # release 1.0's own cones of the changed registers: the gates that drive
+    # only those D pins or each other, which the ECO leaves without a load
+    old_d_pins = {(old_by_key[key], "D") for key in changed}
+    candidates = set()
+    stack = [before.cells[old_by_key[key]][1]["D"] for key in changed]
+    while stack:
+        net = stack.pop()
+        driver = old.driver.get(net)
+        if driver is None or driver[0] in candidates:
+            continue
+        master, connections = before.cells[driver[0]]
+        if SEQUENTIAL.match(master) or master not in functions or not functions[master]:
+            continue
+        candidates.add(driver[0])
+        stack.extend(n for p, n in connections.items() if p not in functions[master])
+    reused = {net for candidates_of in cuts.values() for net in candidates_of}
+
+    def settle(cells, live):
+        cells = set(cells)
+        while True:
+            dropped = set()
+            for name in cells:
+                master, connections = before.cells[name]
+                for pin, net in connections.items():
+                    if pin not in functions[master]:
+                        continue
+                    if net in before.outputs or net in live:
+                        dropped.add(name)
+                    for load in old.loads.get(net, []):
+                        if load not in old_d_pins and load[0] not in cells:
+                            dropped.add(name)
+            if not dropped:
+                return cells
+            cells -= dropped
+
+    # every copy of a cut may be the one chosen, so the cells that surely die
+    # are those that feed no copy of any cut
+    surely_removed = settle(candidates, reused)
+    while True:
+        dropped = set()
+        for name in candidates:
+            master, connections = before.cells[name]
+            for pin, net in connections.items():
+                if pin not in functions[master]:
+                    continue
+                if net in before.outputs:
+                    dropped.add(name)
+                for load in old.loads.get(net, []):
+                    if load not in old_d_pins and load[0] not in candidates:
+                        dropped.add(name)
+        if not dropped:
+            break
+        candidates -= dropped
+    old_cone_nets = {net for name in candidates for pin, net in before.cells[name][1].items()
+                     if pin in functions[before.cells[name][0]]}
+    boundary = set()
+    for name in candidates:
+        master, connections = before.cells[name]
+        boundary.update(net for pin, net in connections.items()
+                        if pin not in functions[master] and net not in old_cone_nets)
+    boundary.update(before.cells[old_by_key[key]][1]["D"] for key in changed)
+    boundary -= old_cone_nets
+    new_cone_nets = {net for name in cone_cells for pin, net in after.cells[name][1].items()
+                     if pin in functions[after.cells[name][0]]}
+    cut_nets = {net for candidates_of in cuts.values() for net in candidates_of[:1]}
+
     cells = []
     for name in sorted(set(cone_cells)):
         master, connections = after.cells[name]
@@ -527,12 +593,24 @@ def main():
         ],
         "cells": cells,
         "cuts": cuts,
+        "old_cone_cells": sorted(candidates),
+        "surely_removed": len(surely_removed),
+        "old_cone_nets": len(old_cone_nets),
+        "old_boundary_nets": len(boundary),
+        "new_cone_nets": len(new_cone_nets),
+        "cut_keys": len(cuts),
         "patterns": PATTERNS,
         "proofs": prover.queries,
     }
     json.dump(result, open(args.out, "w"), indent=1)
     write_tcl(args.tcl, result, after, new, functions, args)
-    print(f"cones: {len(changed)} changed registers, {len(cells)} cone cells, {len(cuts)} cut nets")
+    print(f"cones: {len(changed)} changed registers, {len(cells)} cone cells, {len(cuts)} cut nets, "
+          f"{len(new_cone_nets)} new cone nets")
+    print(f"cones: release 1.0's cones of those registers hold {len(candidates)} cells and "
+          f"{len(old_cone_nets)} nets, with {len(boundary)} nets at their boundary; "
+          f"{len(surely_removed)} of the cells feed no copy of a cut")
+    for group, count in sorted(Counter(key.split("[")[0] for key in changed).items()):
+        print(f"cones: changed {group}: {count} registers")
 
 
 if __name__ == "__main__":

@@ -88,3 +88,8 @@ eco-own-checks: $(ECO_LAYOUT)/final.def $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
 		RESET_X_NETLISTS='$(ECO_SYNTH_DIR)/$(DESIGN_TOP).v $(ECO_LAYOUT)/final.v' \
 		|| { failed=$$((failed + 1)); echo "own check failed on the ECO: reset_x"; }; \
 	test $$failed -eq 0
+
+# the frozen table of the ECO's sign-off configuration, from the cells it removed
+.PHONY: eco-frozen-table
+eco-frozen-table: $(ECO_LAYOUT)/final.def
+	python3 eco/frozen_table.py --removed $(ECO_LAYOUT)/eco_removed.txt --out signoff/eco_frozen.toml

@@ -20,6 +20,7 @@ GROUPS = {
     "port": ("Port buffers", 0x40e0e0),
     "added": ("Repair buffers", 0xff80c8),
     "other": ("Top level", 0x8c8c8c),
+    "eco": ("ECO cells", 0x80ff00),
 }
 
 # flat names given by the layout's own steps, other than repair
@@ -28,7 +29,7 @@ LAYOUT_NAMES = [(r"clk|clock", "clock"), (r"^port_buffer", "port"), (r"^scan_", 
 # Repair buffers sit among the cells that they serve and would tint every
 # unit, so they are painted first and the units over them.
 PAINT_ORDER = ["other", "added", "u_row_capture", "u_alloc", "u_xbar", "u_queues", "u_egress", "u_config",
-               "port", "clock", "bank"]
+               "port", "clock", "bank", "eco"]
 
 # groups that every netlist of the design has
 REQUIRED = ["bank", "u_row_capture", "u_alloc", "u_xbar", "u_queues", "u_egress", "u_config"]
@@ -63,6 +64,8 @@ def lef_classes(paths):
 def group_of(name, lef_class):
     if lef_class[:1] == ["BLOCK"]:
         return "bank"
+    if name.startswith("eco_"):
+        return "eco"
     if "." in name:
         scope = name.split(".", 1)[0]
         if scope in GROUPS:

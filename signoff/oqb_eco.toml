@@ -1,5 +1,5 @@
 # release 1.1: opcode 3 added by a functional ECO on release 1.0's routed database
-include = ["signoff/oqb.limits.toml", "signoff/eco_faults.toml", "signoff/eco_handoff.toml"]
+include = ["signoff/oqb.limits.toml", "signoff/eco_frozen.toml", "signoff/eco_faults.toml", "signoff/eco_handoff.toml"]
 name = "oqb-eco"
 design = "eco/design.json"
 
@@ -56,8 +56,31 @@ top = "oqb_counters_tb"
 files = ["tb/oqb_counters_tb.sv"]
 plusargs = ["+drops=65600"]
 
-# release 1.0's final database as make rebuilds it
-[frozen]
-start = "build/layout/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.1 changes only the D-pin logic of the cap, reply cap and egress FIFO status registers"
+
+# The ECO's own targets, derived in the plan (section Release 1.1 ECO) from
+# the cones that the ECO's cone search gives and the trial ECO of run 011
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# release 1.0's cones of the 201 changed registers: 294 gates always die, 468 at most
+[[goal]]
+figure = "cells_removed"
+min = 294
+max = 468
+
+# the 264 cone cells, and at most one repair buffer or delay cell for each changed register
+[[goal]]
+figure = "cells_added"
+min = 264
+max = 465
+
+# new nets (465), release 1.0's cone nets (468), cut nets (252), boundary nets
+# of release 1.0's cones (285) and twice the trial's disturbance (13)
+[[goal]]
+figure = "nets_rerouted"
+max = 1496
