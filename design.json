@@ -52,7 +52,7 @@
       "+test=drops",
       "+test=reset+reset_stream",
       "+test=backpressure+fifo_fill",
-      "+test=ordering"
+      "+test=read_window+ordering"
     ]
   },
   "spec": "doc/interface.rst",

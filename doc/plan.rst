@@ -823,3 +823,156 @@ review): the allocator grants the available bank with the most free slots
 48,134 cells, of which 13,032 are flops, and the die grows to
 230.04 um x 153.36 um.
 
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds opcode 3 (Interface specification, Release 1.1) as a
+functional ECO on release 1.0's routed database. The RTL, the reference
+model, the testbench, the constraints and the layout scripts of release 1.0
+stay as they are, so that ``make`` still rebuilds release 1.0's database. The
+changes of release 1.1 are patches in ``eco/`` (``rtl.patch``,
+``model.patch``, ``tb.patch``), which ``make eco-src`` applies to a copy in
+``build/eco/src``. ``eco/design.json`` describes that copy, and
+``signoff/oqb_eco.toml`` signs it off with the same limits.
+
+.. list-table:: ECO steps
+   :header-rows: 1
+
+   * - Step
+     - Make target
+     - Result
+   * - Patched copy
+     - ``eco-src``
+     - RTL, model and testbench of release 1.1
+   * - Resynthesis
+     - ``eco-synth``
+     - Netlist of the patched RTL, with the synthesis script of release 1.0
+   * - Cone search
+     - ``eco-cones``
+     - Changed registers, their D-pin cones and the cut nets
+   * - Layout ECO
+     - ``eco-layout``
+     - Release 1.0's final database with the cones placed, routed and filled
+   * - Views
+     - ``eco-gds``, ``eco-handoff``
+     - GDS, picture and hand-off views of release 1.1
+
+Changed registers
+~~~~~~~~~~~~~~~~~
+
+The cone search (``eco/cones.py``) compares release 1.0's routed netlist
+with the resynthesized patched RTL. Both are simulated on the same 4,096
+random register states, inputs and bank outputs (with ``scan_en`` and
+``test_mode`` at 0), in eight densities of ones, so that wide decodes such as
+the opcode compare also toggle. A register whose D pin differs in some
+pattern has changed. Every other register is proved unchanged by an SMT
+solver (Z3) on the two D-pin functions, with register outputs, ports and bank
+outputs as the shared variables. Registers are paired through the synthesis
+register records, which name each register by its RTL name.
+
+.. list-table:: Registers that release 1.1 changes
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Change
+   * - ``cap[i]``, 16 x 9 bits
+     - 144
+     - Also loaded by opcode 3
+   * - ``reply_cap``
+     - 9
+     - Takes ``value`` for opcode 3 as for opcode 1
+   * - Bits 29:28 of the 24 egress FIFO entries
+     - 48
+     - Status of the reply header, 0 or 2 where release 1.0 gives 1
+
+A reading of the RTL change suggests the cap registers alone. The FIFO
+entries change too, because the reply header, with its status, is written
+into the egress FIFO.
+
+Cones
+~~~~~
+
+Each changed register's D-pin cone is taken from the new netlist, walking back
+from the D pin and stopping at the first net whose function release 1.0
+already has. A candidate net is found by its simulated values and accepted
+only when the solver proves it equal. The walk never stops at a constant and
+never passes a register. The result is 264 cells and 252 cut nets. The cuts
+are register outputs (``cap``, ``reply_cap``, ``reply_counts``,
+``beat_target_sel``, ``pipe_control``, the reset synchronizer) and gates of
+release 1.0, among them the read-data mux output that carries
+``beat_command``, the ``beat_index`` decode and the FIFO input mux. The
+search refuses a cone that reads a bank or a read-data register
+(``--forbid``), which would copy the 12:1 read-data mux beside the cap
+registers and draw about 200 nets out of the bank channels. Several copies of
+a cut net exist where release 1.0 buffered it (up to 110 for the reset). The
+layout ECO uses the copy whose driver lies nearest the cells that read it.
+
+Clock gates, scan inputs and scan enables are not in any cone, and no
+register is added, so the clock tree and the scan chains stay as they are.
+
+Layout ECO
+~~~~~~~~~~
+
+``eco/function_eco.tcl`` runs on release 1.0's final database in function
+mode, with the flow's own extraction at SS and FF:
+
+1. Fill is taken out only within 4 um x 1.5 um of each new cell's place.
+2. The cone cells are created, each at the mean place of the changed
+   registers that it feeds, and the changed registers' D pins are moved onto
+   the new logic.
+3. Gates left without a load are removed, from the old D nets back.
+4. The new cells are legalized with every start cell locked.
+5. Start cells and nets are marked untouchable, and ``repair_design`` then
+   buffers only new nets.
+6. The wires of every net whose pins changed or moved are removed and routed
+   again by incremental global routing and detailed routing.
+7. If a setup or hold miss is left, ``repair_timing`` mends it on new logic
+   only, and the touched nets are routed again.
+8. Fill is placed in the gaps under the prefix ``ECO_FILLER_``, and the
+   supplies are connected.
+
+A start cell is never resized, since repair can reach only new cells.
+
+ECO targets
+~~~~~~~~~~~
+
+The frozen check compares the ECO's layout with release 1.0's final DEF. Ports,
+pins, pin order, outline, clock tree and placement are kept. The only
+exceptions are the cells that the ECO removes, which ``make
+eco-frozen-table`` writes into ``signoff/eco_frozen.toml`` from the ECO's
+list. Its figures have these bounds, from the cone search and the trial ECO
+(run 011).
+
+.. list-table:: Bounds on the frozen check's figures
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_moved``
+     - 0
+     - Start cells are locked in every legalization
+   * - ``cells_resized``
+     - 0
+     - Start cells are untouchable in repair
+   * - ``cells_removed``
+     - 294 to 468
+     - Release 1.0's own cones of the 201 registers hold 468 gates. 294 of
+       them feed no copy of any cut net and die whichever copy is chosen.
+   * - ``cells_added``
+     - 264 to 465
+     - The 264 cone cells, and at most one repair buffer or delay cell for
+       each of the 201 changed registers
+   * - ``nets_rerouted``
+     - At most 1,496
+     - New nets (465), release 1.0's cone nets (468), cut nets that gain
+       loads (252), nets at the boundary of release 1.0's cones that lose
+       loads (285), and twice the 13 neighbours that the router moved in the
+       trial
+
+A replaced net counts twice, once as a removed net of release 1.0 and once as
+a new net. The trial ECO added 265 cells (one buffer from repair), removed
+295, moved and resized none, and rerouted 880 nets. Of these, 265 are new,
+295 were removed, 307 gained or lost loads, and 13 were moved by the router.

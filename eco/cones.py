@@ -9,6 +9,7 @@ value in every pattern), so that existing logic is reused and not copied.
 """
 
 import argparse
+import fnmatch
 import glob
 import json
 import random
@@ -424,6 +425,8 @@ def main():
     parser.add_argument("--hold", nargs="*", default=[], help="PORT=0|1 held in function mode")
     parser.add_argument("--out", required=True, help="JSON description of the cones")
     parser.add_argument("--tcl", required=True, help="the cones as commands of the layout ECO")
+    parser.add_argument("--forbid", nargs="*", default=[],
+                        help="RTL names (glob) of registers whose outputs no new cell may read")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -580,6 +583,26 @@ def main():
     new_cone_nets = {net for name in cone_cells for pin, net in after.cells[name][1].items()
                      if pin in functions[after.cells[name][0]]}
     cut_nets = {net for candidates_of in cuts.values() for net in candidates_of[:1]}
+
+    # A cone that reads the banks or their read-data registers would copy the
+    # read-data mux, so it is refused.
+    for name in set(cone_cells):
+        master, connections = after.cells[name]
+        for pin, net in connections.items():
+            if pin in functions[master] or net in cuts:
+                continue
+            source = new.source.get(net)
+            if source is None:
+                continue
+            kind, key = source
+            if key.startswith("macro:") or any(
+                    fnmatch.fnmatchcase(key, "register:" + pattern) for pattern in args.forbid):
+                sys.exit(f"cones: cell {name} reads {key}, which would copy the read-data path")
+    for net in cuts:
+        source = new.source.get(net)
+        if source is not None and (source[1].startswith("macro:") or any(
+                fnmatch.fnmatchcase(source[1], "register:" + pattern) for pattern in args.forbid)):
+            sys.exit(f"cones: a cone reads {source[1]}, which would copy the read-data path")
 
     cells = []
     for name in sorted(set(cone_cells)):

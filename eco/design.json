@@ -48,11 +48,11 @@
       "+test=contention",
       "+test=pool_full",
       "+test=bank_reuse",
-      "+test=control",
+      "+test=control+every_cap",
       "+test=drops",
       "+test=reset+reset_stream",
       "+test=backpressure+fifo_fill",
-      "+test=ordering"
+      "+test=read_window+ordering"
     ]
   },
   "spec": "doc/interface.rst",

@@ -46,7 +46,8 @@ $(ECO_CONES)/cones.tcl: eco/cones.py $(LAYOUT_DIR)/final.v $(SYNTH_DIR)/$(DESIGN
 	python3 eco/cones.py --liberty '$(BUILD)/platform/lib/SS/*.lib' \
 		--before $(LAYOUT_DIR)/final.v --before-registers $(SYNTH_DIR)/registers.tsv \
 		--after $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v --after-registers $(ECO_SYNTH_DIR)/registers.tsv \
-		--hold scan_en=0 test_mode=0 --out $(ECO_CONES)/cones.json --tcl $@.new \
+		--hold scan_en=0 test_mode=0 --forbid 'u_egress/g_bank*.data_q*' \
+		--out $(ECO_CONES)/cones.json --tcl $@.new \
 		| tee $(ECO_CONES)/cones.log
 	mv $@.new $@
 

@@ -8,7 +8,7 @@ fails = "bench:run/test=single_input"
 [[fault]]
 name = "read_window_early"
 patch = "tests/cases/faults/read_window_early.patch"
-fails = "bench:run/test=random,seed=1"
+fails = "bench:run/test=read_window+ordering"
 
 # R3, writer select changing in mid-cell
 [[fault]]
