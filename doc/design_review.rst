@@ -44,11 +44,13 @@ catches it.
      - Serious
      - The read window moves to *C* + 12 to *C* + 19. The egress FIFO holds
        three cells so that the stream still runs at one cell per eight cycles.
-     - Bank exclusivity assertion. Pipeline model (``make model``). Fault
-       ``read_window_early`` trips the assertion in ``+test=random
-       +seed=1``, and also in the other random run, ``+test=drops``,
-       ``+test=reset`` and ``+test=ordering``. ``+test=workload`` and
-       ``+test=bank_reuse`` pass with it.
+     - Bank exclusivity assertion. Pipeline model (``make model``).
+       ``+test=read_window`` times a late request from one cycle before to
+       two cycles after a read choice, so that the read and an allocation
+       meet on one bank. Fault ``read_window_early`` trips the assertion in
+       ``+test=read_window+ordering`` during ``read_window``, and also in
+       both random runs, ``+test=drops`` and ``+test=reset``.
+       ``+test=workload`` and ``+test=bank_reuse`` pass with it.
    * - R3
      - Bank 3 is written by input 0 in cycles 102 to 109 and granted again to
        input 1 in cycle 108, so a writer select loaded at the grant takes
@@ -246,3 +248,93 @@ and their outcome are:
        free centre.
      - Reworded for both cases. At twelve banks both rows are full.
 
+
+Release 1.1 review
+------------------
+
+Release 1.1 adds opcode 3 as a functional ECO (Design plan, Release 1.1
+ECO). Its review worked cases through the command and through the way the
+ECO is made. The command itself showed no fault. Each finding below names the
+check, run or fault that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 26 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Opcode 3 with value 5 and target 2 writes the reply header into the
+       egress FIFO with status 1 and ``reply_cap`` with the old cap, so 9
+       ``reply_cap`` flops and bits 29:28 of all 24 FIFO entries change
+       besides the 144 cap flops. A cap-only ECO fails equivalence.
+     - Serious
+     - The changed registers are found by comparing release 1.0's netlist
+       with the resynthesized patched RTL, and all three groups are patched.
+     - The cone search finds 201 changed registers in those three groups.
+       Equivalence of the ECO layout with the patched RTL (run 011).
+       ``+test=every_cap`` checks every reply. Faults
+       ``every_cap_status_unknown`` and ``every_cap_reply_old_cap`` fail
+       ``+test=control+every_cap``.
+   * - E2
+     - Copied whole, the cap cone duplicates the 12:1 read-data mux beside
+       the cap flops, with about 200 new nets from the bank channels, and
+       resizing moves start cells.
+     - Serious
+     - Only D-pin cones are copied, cut at nets that release 1.0 has. Start
+       cells are locked in legalization and cannot be reached by repair.
+     - The cone search refuses a cone that reads a bank or a read-data
+       register. The frozen check keeps placement, with ``cells_moved`` and
+       ``cells_resized`` at 0 as goals (run 011).
+   * - E3
+     - The frozen check counts every net whose wires differ, a replaced net
+       twice, and the router moves neighbours, so a bound from the cone alone
+       fails.
+     - Serious
+     - ``cells_removed`` and the cones' part of ``cells_added`` come from
+       the cones, and ``nets_rerouted`` from the cone nets, the boundary nets
+       and the disturbance of a trial ECO.
+     - The ECO's goals, derived in the Design plan (ECO targets), on the
+       figures of run 011.
+   * - E4
+     - The fix of release 1.0's optimistic SS Liberty arcs, made in the
+       hand-off script, moves release 1.0's rebuilt views past the
+       ``[[rebuilt]]`` tolerance; made in the constraints, it changes
+       release 1.0's database.
+     - Serious
+     - The fix is made in the hand-off step only, and release 1.0's
+       committed views are issued again from its unchanged layout.
+     - The one-sided read-back on the built and the committed views of both
+       releases, and ``[[rebuilt]]`` in both sign-off configurations
+       (run 011).
+   * - E5
+     - CI runs coverage and mutants on the frozen RTL and leaves out the
+       only RTL that changes.
+     - Serious
+     - CI runs coverage and mutants on release 1.1 and ``lock``, ``design``
+       and ``bench`` on release 1.0.
+     - ``make ci-signoff``; the CI time is in run 011.
+   * - E6
+     - Mutants seldom fall into the few new expressions.
+     - Minor
+     - A planted fault for each new condition.
+     - Faults ``every_cap_partial_decode``, ``every_cap_range_unchecked``,
+       ``every_cap_target_only``, ``every_cap_reply_old_cap`` and
+       ``every_cap_status_unknown`` each fail ``+test=control+every_cap``.
+   * - E7
+     - Fault patches that edit ``rtl/`` never reach the patched copy that
+       the release 1.1 testbench reads.
+     - Minor
+     - Each ECO fault edits ``eco/rtl.patch`` and is built by ``make
+       eco-src``. The directed run for R2 goes into the base testbench.
+     - The faults check of the release 1.1 configuration (5 of 5). R2 above.
+   * - E8
+     - The read-back reads only the built views and not every port.
+     - Minor
+     - The read-back is one-sided, covers every port of every mode, and
+       runs on the committed views too.
+     - ``make handoff-readback`` and its run on the committed views
+       (run 011).

@@ -18,7 +18,9 @@ eco-src:
 	cp -r rtl tb model $(ECO_DIR)/src.new/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR)/src.new < $$patch || exit 1; done
 	mkdir -p $(ECO_SRC)
-	rsync -r --checksum --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/
+	cd $(ECO_DIR)/src.new && find . -type f | while read file; do \
+		cmp -s $$file ../src/$$file || { mkdir -p ../src/$$(dirname $$file) && cp $$file ../src/$$file; }; done
+	cd $(ECO_SRC) && find . -type f | while read file; do test -e ../src.new/$$file || rm $$file; done
 	rm -rf $(ECO_DIR)/src.new
 
 $(ECO_RTL): eco-src
