@@ -1,5 +1,6 @@
 BUILD := build
 SIGNOFF_CONFIG := signoff/oqb.toml
+ECO_SIGNOFF_CONFIG := signoff/oqb_eco.toml
 
 # the installed flow, which holds the kit
 FLOW_HOME ?= /opt/orfs/flow
@@ -23,13 +24,18 @@ include eco/eco.mk
 include checks/own.mk
 include checks/checks.mk
 
-# reference model
-model-test:
+# reference model, of release 1.0 and of release 1.1
+model-test: eco-src
 	python3 -m pytest -q model
+	python3 -m pytest -q $(ECO_SRC)/model
 
-# sign-off subsets that need only the sources and the variant platform
-ci-signoff: $(PLATFORM_MANIFEST)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+# Sign-off subsets that need only the sources and the variant platform. Coverage
+# and mutants run on release 1.1, which holds the only RTL that changes.
+ci-signoff: $(PLATFORM_MANIFEST) eco-src
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco || status=1; \
+	exit $$status
 
 # constraints and taps on the placed design
 early: $(LAYOUT_DIR)/3_place.def
@@ -70,8 +76,15 @@ own-checks: final
 # compares with the committed ones (SIGNOFF_ARGS=--record renews the record)
 SIGNOFF_ARGS ?=
 
-signoff: gds handoff $(SYNTH_DIR)/$(DESIGN_TOP).v
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+# Release 1.0 first, then the ECO of release 1.1 on its database; one sign-off
+# run at a time, because two together exceed the machine's memory.
+signoff: gds handoff $(SYNTH_DIR)/$(DESIGN_TOP).v eco-gds eco-handoff $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
 
 # the README's picture, drawn from the routed layout at its final width
 readme-picture: $(LAYOUT_DIR)/final.png

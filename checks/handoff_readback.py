@@ -14,19 +14,13 @@ HERE = Path(__file__).resolve().parent
 TIMER = ["sta", "-no_splash", "-threads", "4", "-exit"]
 WALL_S = 1200
 
-# ports whose Liberty arcs are compared with the block's own timing, inputs then outputs
-PROBES = {
-    "func": (["row_data[0]", "row_data[1023]", "row_req[0]", "row_req[15]", "row_valid[8]", "eg_ready"],
-             ["row_gnt[0]", "row_gnt[15]", "eg_data[0]", "eg_data[63]", "eg_valid"]),
-    "shift": (["scan_in[0]", "scan_in[7]", "scan_en", "row_req[0]"],
-              ["scan_out[0]", "scan_out[7]", "row_gnt[0]"]),
-}
 ARC_NAMES = {("in", "max"): "setup", ("in", "min"): "hold",
              ("out", "max"): "clock to output, late", ("out", "min"): "clock to output, early"}
 
-# a Liberty arc may differ from the block's path by 1% or 1 ps, whichever is more
-ARC_PERCENT = 1.0
-ARC_PS = 1.0
+# A Liberty arc may be pessimistic against the block's path by 1% or 2 ps,
+# whichever is more, and never optimistic.
+PESSIMISM_PERCENT = 1.0
+PESSIMISM_PS = 2.0
 
 results = []
 
@@ -80,7 +74,14 @@ def wrapper(netlist, top, path):
     lines.append(f" {top} u_{top} ({', '.join(f'.{port}({port})' for port in ports)});")
     lines.append("endmodule")
     Path(path).write_text("\n".join(lines) + "\n")
-    return ports
+    bits = []
+    for _, width, name in declarations:
+        if width:
+            high, low = (int(value) for value in width[1:-1].split(":"))
+            bits += [f"{name}[{index}]" for index in range(min(high, low), max(high, low) + 1)]
+        else:
+            bits.append(name)
+    return bits
 
 
 def def_masters(path):
@@ -135,8 +136,42 @@ def check_gds(gds, def_file, pins_file, abstract):
           f"unlabelled: {sorted(names - set(labels))[:3] or 'none'}")
 
 
-def probe_sdc(sdc_text, inputs, outputs, own_derates, path):
-    """The hand-off SDC's clock, mode, loads and derates, and a zero budget on each probed port."""
+def sdc_ports(items, bits):
+    """Port bits named by a get_ports list, where name[*] stands for a whole bus."""
+    found = []
+    for item in items.split():
+        base = item[:-3] if item.endswith("[*]") else item
+        if item in bits:
+            found.append(item)
+        else:
+            found += [bit for bit in bits if bit.startswith(base + "[")]
+    return found
+
+
+def port_roles(sdc_text, bits):
+    """Inputs and outputs with a budget, and the clock and case-held ports, of one mode."""
+    budgets = {"in": [], "out": []}
+    clocks, held = [], []
+    for line in sdc_text.splitlines():
+        command = line.split(" ", 1)[0]
+        match = re.search(r"\[get_ports \{([^}]*)\}\]", line)
+        if not match:
+            continue
+        named = sdc_ports(match.group(1), bits)
+        if command == "set_input_delay":
+            budgets["in"] += named
+        elif command == "set_output_delay":
+            budgets["out"] += named
+        elif command == "create_clock":
+            clocks += named
+        elif command == "set_case_analysis":
+            held += named
+    return ({kind: sorted(set(names), key=bits.index) for kind, names in budgets.items()},
+            set(clocks), set(held))
+
+
+def probe_sdc(sdc_text, budgets, own_derates, path):
+    """The hand-off SDC's clock, mode, loads, derates and exceptions, and a zero budget on each port."""
     lines = []
     clock = period = None
     for line in sdc_text.splitlines():
@@ -144,14 +179,16 @@ def probe_sdc(sdc_text, inputs, outputs, own_derates, path):
         if command == "create_clock":
             clock = re.search(r"-name (\S+)", line).group(1)
             period = float(re.search(r"-period (\S+)", line).group(1))
-        if command in ("set_units", "create_clock", "set_propagated_clock", "set_case_analysis", "set_load"):
+        if command in ("set_units", "create_clock", "set_propagated_clock", "set_case_analysis", "set_load",
+                       "set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path"):
             lines.append(line)
         elif command == "set_timing_derate" and (own_derates or "[get_" not in line):
             lines.append(line)
     if clock is None:
         return None
-    lines += [f"set_input_delay 0 -clock {clock} [get_ports {{{port}}}]" for port in inputs]
-    lines += [f"set_output_delay 0 -clock {clock} [get_ports {{{port}}}]" for port in outputs]
+    for kind, command in (("in", "set_input_delay"), ("out", "set_output_delay")):
+        if budgets[kind]:
+            lines.append(f"{command} 0 -clock {clock} [get_ports {{{' '.join(budgets[kind])}}}]")
     Path(path).write_text("\n".join(lines) + "\n")
     return period
 
@@ -165,7 +202,9 @@ def arcs(text):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--views", required=True)
+    parser.add_argument("--views", required=True, help="folder of the abstract, Liberty and pin order")
+    parser.add_argument("--built", required=True, help="folder of the netlist, SPEF, SDC and GDS")
+    parser.add_argument("--work", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--platform", required=True)
@@ -177,7 +216,8 @@ def main():
     args = parser.parse_args()
 
     views = Path(args.views).resolve()
-    work = views / "readback"
+    built = Path(args.built).resolve()
+    work = Path(args.work).resolve()
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
     top = args.top
@@ -186,15 +226,16 @@ def main():
     platform = read_manifest(args.platform)
 
     lef = views / f"{top}.lef"
-    netlist = views / f"{top}.v"
-    spef = views / f"{top}.spef"
-    gds = views / f"{top}.gds"
+    netlist = built / f"{top}.v"
+    spef = built / f"{top}.spef"
+    gds = built / f"{top}.gds"
     pins = views / f"{top}_pins.txt"
-    sdcs = {mode: views / f"{top}_{mode}.sdc" for mode in modes}
+    sdcs = {mode: built / f"{top}_{mode}.sdc" for mode in modes}
     libs = {(mode, corner): views / f"{top}_{mode}_{corner}.lib" for mode in modes for corner in corners}
     every = [lef, netlist, spef, gds, pins, *sdcs.values(), *libs.values()]
     missing = [path.name for path in every if not path.is_file() or path.stat().st_size == 0]
-    judge("views", not missing, f"{len(every) - len(missing)} of {len(every)} present, missing: {missing or 'none'}")
+    judge("views", not missing, f"{len(every) - len(missing)} of {len(every)} present, abstract, Liberty and pin "
+          f"order from {views}, the rest from {built}, missing: {missing or 'none'}")
 
     # pin order file against the final DEF
     if pins.is_file():
@@ -216,7 +257,7 @@ def main():
         check_gds(gds, args.def_file, pins, abstract)
 
     ports = wrapper(netlist, top, work / "wrapper.v") if netlist.is_file() else None
-    judge("netlist ports", ports is not None, f"{len(ports) if ports else 'no'} ports of {top} read from {netlist.name}")
+    judge("netlist ports", ports is not None, f"{len(ports) if ports else 'no'} port bits of {top} read from {netlist.name}")
 
     # abstract and each timing view in the layout tool
     base = {"READBACK_TOP": top, "READBACK_BLOCKED_LAYERS": args.blocked_layers,
@@ -259,25 +300,32 @@ def main():
                       for name in re.findall(r"^create_clock .*\[get_ports \{(\S+)\}\]$", sdcs[other].read_text(), re.M)}
             judge_constraints(item, text, others)
 
-    # Liberty arcs against the block's own timing of the same paths
+    # Liberty arcs against the block's own timing of every port with a budget
+    clocks = {mode: port_roles(sdcs[mode].read_text(), ports or [])[1] for mode in modes if sdcs[mode].is_file()}
     for mode in modes:
-        if mode not in PROBES:
-            judge(f"arcs {mode}", False, "no probed ports for this mode")
-            continue
-        inputs, outputs = PROBES[mode]
-        if not sdcs[mode].is_file():
-            judge(f"arcs {mode}", False, "not run, no SDC")
+        if not (sdcs[mode].is_file() and ports):
+            judge(f"ports {mode}", False, "not run, no SDC or netlist")
             continue
         sdc_text = sdcs[mode].read_text()
-        period = probe_sdc(sdc_text, inputs, outputs, True, work / f"probe_{mode}_block.sdc")
-        probe_sdc(sdc_text, inputs, outputs, False, work / f"probe_{mode}_view.sdc")
+        budgets, own_clocks, held = port_roles(sdc_text, ports)
+        other_clocks = set().union(*(clocks[other] for other in clocks if other != mode)) - own_clocks - held
+        free = [port for port in ports if port not in set(budgets["in"]) | set(budgets["out"]) | own_clocks | held | other_clocks]
+        judge(f"ports {mode}", not free and budgets["in"] and budgets["out"],
+              f"{len(budgets['in'])} inputs and {len(budgets['out'])} outputs with a budget of {len(ports)} ports; "
+              f"clock {' '.join(sorted(own_clocks)) or 'none'}, case-held {' '.join(sorted(held)) or 'none'}, "
+              f"other clocks {' '.join(sorted(other_clocks)) or 'none'}, without a budget: {free[:3] or 'none'}")
+        period = probe_sdc(sdc_text, budgets, True, work / f"probe_{mode}_block.sdc")
+        probe_sdc(sdc_text, budgets, False, work / f"probe_{mode}_view.sdc")
+        port_file = work / f"ports_{mode}.txt"
+        port_file.write_text("".join(f"{direction} {port}\n" for kind, direction in (("in", "from"), ("out", "to"))
+                                     for port in budgets[kind]))
         for corner in corners:
             item = f"arcs {mode} {corner}"
             kit = platform.get(f"LIBS_{corner}", []) + platform.get("MACRO_LIBS", [])
-            if period is None or not (netlist.is_file() and spef.is_file() and libs[(mode, corner)].is_file() and ports):
+            if period is None or not (netlist.is_file() and spef.is_file() and libs[(mode, corner)].is_file()):
                 judge(item, False, "not run, a view or the clock is missing")
                 continue
-            common = {**os.environ, "READBACK_INPUTS": " ".join(inputs), "READBACK_OUTPUTS": " ".join(outputs)}
+            common = {**os.environ, "READBACK_PORTS": str(port_file)}
             block, problem = run(TIMER + [str(HERE / "handoff_readback_timing.tcl")], work / f"arcs_{mode}_{corner}_block.log",
                                  env={**common, "READBACK_ROLE": "block", "READBACK_LIBS": " ".join(kit),
                                       "READBACK_NETLIST": str(netlist), "READBACK_LINK": top,
@@ -293,7 +341,7 @@ def main():
                 judge(item, False, f"view: {problem}")
                 continue
             linked = section(view, "arcs", "done") is not None and not re.search(r"^Warning.*wrapper\.v", view, re.M)
-            judge_arcs(item, arcs(block), arcs(view), inputs, outputs, period, linked)
+            judge_arcs(item, arcs(block), arcs(view), budgets, period, linked, work / f"arcs_{mode}_{corner}.txt")
 
     failed = [item for item, passed, _ in results if not passed]
     summary = f"handoff readback: {len(results) - len(failed)} passed, {len(failed)} failed"
@@ -346,33 +394,51 @@ def judge_constraints(item, text, other_clocks):
           f"tns {tns.group(1) if tns else '?'} ps")
 
 
-def judge_arcs(item, block, view, inputs, outputs, period, linked):
+def judge_arcs(item, block, view, budgets, period, linked, table):
+    """Each arc of the view against the block's path: never optimistic, and pessimistic within the margin."""
     rows = []
-    worst = 0.0
-    failed = not linked
-    for kind, ports in (("in", inputs), ("out", outputs)):
-        for port in ports:
+    failures = []
+    optimism = pessimism = 0.0
+    compared = unconstrained = 0
+    for kind in ("in", "out"):
+        for port in budgets[kind]:
             for edge in ("rise", "fall"):
                 for side in ("max", "min"):
                     name = f"{port} {edge} {ARC_NAMES[(kind, side)]}"
-                    own, model = block.get((port, edge, side)), view.get((port, edge, side))
-                    if own is None or model is None:
-                        failed = True
-                        rows.append(f"{name}: no path ({own}, {model})")
+                    own, model = block.get((port, edge, side), "missing"), view.get((port, edge, side), "missing")
+                    if own is None and model is None:
+                        unconstrained += 1
+                        rows.append(f"{name}: no path in the block or the view")
+                        continue
+                    if not isinstance(own, float) or not isinstance(model, float):
+                        failures.append(f"{name}: block {own}, Liberty {model}")
+                        rows.append(failures[-1])
                         continue
 
-                    # slack against a zero budget: setup and late delays are the period less the slack
+                    # A smaller slack in the view is pessimistic for every kind of arc. Setup and
+                    # late delays are the period less the slack, hold the negated slack.
+                    compared += 1
+                    margin = own - model
                     if side == "max":
                         own, model = period - own, period - model
                     elif kind == "in":
                         own, model = -own, -model
-                    limit = max(ARC_PS, abs(own) * ARC_PERCENT / 100)
-                    worst = max(worst, abs(model - own))
-                    over = abs(model - own) > limit
-                    failed |= over
-                    rows.append(f"{name}: block {own:.1f} ps, Liberty {model:.1f} ps"
-                                + (f", over the {limit:.2f} ps allowed" if over else ""))
-    judge(item, not failed, f"{len(rows)} arcs, largest difference {worst:.2f} ps; " + "; ".join(rows))
+                    limit = max(PESSIMISM_PS, abs(own) * PESSIMISM_PERCENT / 100)
+                    optimism = max(optimism, -margin)
+                    pessimism = max(pessimism, margin)
+                    row = f"{name}: block {own:.3f} ps, Liberty {model:.3f} ps, pessimistic by {margin:.3f} ps"
+                    if margin < 0:
+                        failures.append(row + ", optimistic")
+                    elif margin > limit:
+                        failures.append(row + f", over the {limit:.2f} ps allowed")
+                    rows.append(row)
+    Path(table).write_text("\n".join(rows) + "\n")
+    if not linked:
+        failures.insert(0, "the view did not link around the wrapper")
+    judge(item, not failures and compared > 0,
+          f"{compared} arcs compared, {unconstrained} without a path in both, largest optimism {optimism:.3f} ps, "
+          f"largest pessimism {pessimism:.3f} ps, {len(failures)} failed{': ' + '; '.join(failures[:3]) if failures else ''} "
+          f"(all arcs in {table.name})")
 
 
 if __name__ == "__main__":

@@ -30,24 +30,27 @@ if {$role eq "constraints"} {
   exit
 }
 
-# A zero budget on each probed port against the clock at the pin, the same in
-# the block and around its timing view, so that the slack reads the arc, for
-# a rising and a falling edge at the port.
+# A zero budget on each port against the clock at the pin, the same in the
+# block and around its timing view, so that the slack reads the arc, for a
+# rising and a falling edge at the port.
 read_sdc $::env(READBACK_SDC)
 if {$role eq "block"} {
   read_spef $::env(READBACK_SPEF)
 }
+set channel [open $::env(READBACK_PORTS)]
+set ports [split [string trim [read $channel]] "\n"]
+close $channel
 puts "readback: arcs"
-foreach {direction ports} [list from $::env(READBACK_INPUTS) to $::env(READBACK_OUTPUTS)] {
-  foreach port $ports {
-    foreach edge {rise fall} {
-      foreach side {max min} {
-        set path [lindex [find_timing_paths -${edge}_$direction [get_ports $port] -path_delay $side] 0]
-        if {$path eq ""} {
-          puts "arc $port $edge $side none"
-        } else {
-          puts "arc $port $edge $side [get_property $path slack]"
-        }
+foreach line $ports {
+  lassign $line direction port
+  set object [get_ports $port]
+  foreach edge {rise fall} {
+    foreach side {max min} {
+      set slack [get_property $object slack_${side}_$edge]
+      if {![string is double -strict $slack] || abs($slack) > 1e20} {
+        puts "arc $port $edge $side none"
+      } else {
+        puts "arc $port $edge $side $slack"
       }
     }
   }

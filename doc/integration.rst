@@ -240,7 +240,8 @@ compares the two.
      - n/a
    * - ``oqb_func_SS.lib``, ``oqb_func_TT.lib``, ``oqb_func_FF.lib``
      - Timing model of the ports, written in a session that holds its
-       corner alone, from the hand-off constraints without input drivers
+       corner alone, from the hand-off constraints without input drivers,
+       with a guard band of 0.5 ps (see below)
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C), function
    * - ``oqb_shift_SS.lib``, ``oqb_shift_TT.lib``, ``oqb_shift_FF.lib``
      - As above, timed against ``scan_clk``
@@ -263,17 +264,68 @@ compares the two.
      - Pin order, as above
      - n/a
 
+The Liberty views must never be optimistic against the block's own timing
+with the sign-off parasitics. Every setup and hold constraint and every late
+clock-to-output delay must be at least, and every early clock-to-output delay
+at most, what the timer gives for the same path. Two causes are handled when
+the views are written:
+
+- The timer gives the clock mux's output (the root of the clock tree) the
+  slew of every input of the mux, the select held by ``test_mode`` and the
+  stopped clock included. The layout tool, which writes the views, takes the
+  live clock's arc alone and saw a root about 5 ps sharper at SS (20.7 ps
+  against 26.0 ps rising), so its late clock arrived about 2 ps early. Each
+  Liberty session now gives the root the slews that it has with the case
+  settings lifted, which are the timer's.
+- The two timers still differ by some tenths of a ps on a path, and a top
+  level reads the clock-to-output tables between their load points. Every
+  check and late delay of the written tables is therefore raised by 0.5 ps
+  and every early delay lowered by 0.5 ps (the make variable
+  ``HANDOFF_GUARD``).
+
 ``make handoff-readback`` reads each view with the kind of tool that takes it
 at the top level. The layout tool reads the abstract with each Liberty view
 around a wrapper of the block, the timer reads each SDC with the netlist and
-SPEF at each corner, and KLayout reads the GDS. It also compares the rising
-and falling arcs of a few ports in each Liberty view with the block's own
-timing of the same paths. In run 010 all 56 items passed. The SDC read back
-clean in both modes at all three corners, and the arcs agreed within 2.34 ps
-at SS, 0.97 ps at TT and 0.48 ps at FF in function, and within 1.88 ps in
-shift. Without the input drivers that stand in for the chip's, the block's
-worst setup slack reads +96.6 ps at SS and its worst hold +5.9 ps at FF in
-function, against the sign-off figures of +88.1 ps and +7.0 ps with them.
+SPEF at each corner, and KLayout reads the GDS. It then times every port that
+has a budget in a mode (1,210 in function, 1,211 in shift), once in the block
+with its netlist and SPEF and once in the Liberty view, each against a zero
+budget at the clock pin with the mode's cases, loads, derates and exceptions.
+Each arc, rising and falling, fails if the view is optimistic by any amount,
+or pessimistic by more than 1% of the arc or 2 ps, whichever is more. A path
+that exists in only one of the two also fails. The clock ports and the ports
+held by case analysis have no budget and are listed. The read-back takes the
+abstract, the Liberty views and the pin order from ``HANDOFF_VIEWS``, by
+default the views just built, and the rest from ``build/handoff``, so that
+``make handoff-readback-committed`` reads the committed views in ``views/``.
+The SDC reads back clean in both modes at all three corners. Without the
+input drivers that stand in for the chip's, the block's worst setup slack
+reads +96.6 ps at SS and its worst hold +5.9 ps at FF in function, against
+the sign-off figures of +88.1 ps and +7.0 ps with them.
+
+.. list-table:: Liberty arcs against the block's timing (ps), ``rst_n`` left out
+   :header-rows: 1
+
+   * - Mode and corner
+     - As first issued, largest optimism (late clock-to-output, hold)
+     - Issued again, pessimism (least, most)
+   * - function, SS
+     - 2.47, 2.17
+     - 0.07, 1.26
+   * - function, TT
+     - 1.14, 0.95
+     - 0.26, 1.17
+   * - function, FF
+     - 0.64, 0.55
+     - 0.33, 1.01
+   * - shift, SS
+     - 2.01, 1.82
+     - 0.21, 1.33
+   * - shift, TT
+     - 0.98, 0.87
+     - 0.25, 1.27
+   * - shift, FF
+     - 0.61, 0.56
+     - 0.26, 1.06
 
 Estimates from the SRAM model
 -----------------------------
@@ -296,13 +348,12 @@ Known limits
 
 - The SRAM macro has no layout, so the GDS holds it as an empty cell, and DRC
   and LVS take it as a black box.
-- At SS the Liberty views' hold arcs and late clock-to-output arcs are up to
-  2.3 ps short of the open timer's figures for the same paths (run 010),
-  within the read-back's limit of 1% of the arc. The layout tool, which
-  writes the views, sees a sharper slew on the clock root net, so its late
-  clock arrives about 2 ps earlier. On the layout of run 008's flow two hold
-  arcs of ``row_valid[8]`` were just over that limit. The difference is under
-  1 ps at TT and FF.
+- The setup arc of ``rst_n`` in function is the plain check against ``clk``
+  at the pin, so it counts the block's clock latency to the first
+  synchronizer stage (310 ps at SS, 225 ps at TT, 177 ps at FF). The block's
+  own bound of 2,352 ps ignores that latency, so under the same exception the
+  arc is optimistic by that much, and the read-back fails on it. The bound
+  has over 2 ns of slack at every corner.
 - The SPEF comes from the flow's extraction, not from the sign-off command's.
 - The abstract has no antenna figures.
 - In each mode the timer reports the clock port of the other mode without an

@@ -96,3 +96,31 @@ eco-own-checks: $(ECO_LAYOUT)/final.def $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
 .PHONY: eco-frozen-table
 eco-frozen-table: $(ECO_LAYOUT)/final.def
 	python3 eco/frozen_table.py --removed $(ECO_LAYOUT)/eco_removed.txt --out signoff/eco_frozen.toml
+
+# Hand-off views of release 1.1, written from the ECO database by the same
+# rules. All are committed in eco/views; the LEF and pin order must equal
+# release 1.0's, which the sign-off configuration checks.
+ECO_HANDOFF := $(ECO_DIR)/handoff
+ECO_HANDOFF_VARS := HANDOFF_LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_COMMITTED_DIR=eco/views
+
+.PHONY: eco-handoff eco-handoff-views eco-handoff-readback eco-handoff-readback-committed handoff-readback-all
+
+eco-handoff: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
+
+eco-handoff-views: eco-handoff
+	$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF_VARS)
+
+eco-handoff-readback:
+	$(MAKE) --no-print-directory handoff-readback $(ECO_HANDOFF_VARS)
+
+eco-handoff-readback-committed:
+	$(MAKE) --no-print-directory handoff-readback-committed $(ECO_HANDOFF_VARS)
+
+# both releases' built and committed views read back
+handoff-readback-all:
+	@status=0; \
+	for target in handoff-readback handoff-readback-committed eco-handoff-readback eco-handoff-readback-committed; do \
+		$(MAKE) --no-print-directory $$target || { status=1; echo "read-back failed: $$target"; }; \
+	done; \
+	exit $$status

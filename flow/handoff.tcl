@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] layout_procs.tcl]
 
 set out $::env(HANDOFF_DIR)
 set top $::env(DESIGN_NAME)
-set database $::env(LAYOUT_DIR)/7_eco.odb
+set database $::env(HANDOFF_DATABASE)
 set step $::env(HANDOFF_STEP)
 
 # A committed view starts with the make target that wrote it, in place of the
@@ -279,7 +279,106 @@ if {$step eq "liberty"} {
   read_db $database
   read_sdc $out/${top}_$mode.sdc
   read_spef $out/$top.spef
+
+  # The sign-off timer gives the clock mux's output the slews of all its
+  # inputs, the case-held select and the stopped clock included, while this
+  # tool takes them from the live clock alone and sees a sharper root. The
+  # root is given the slews that it has with the cases lifted, which are the
+  # timer's, so that the view's clock arrives as late and as early as there.
+  set channel [open $out/${top}_$mode.sdc]
+  set text [read $channel]
+  close $channel
+  set cases [regexp -all -inline -line {^set_case_analysis (\S+) \[get_ports \{(\S+)\}\]$} $text]
+  set roots {}
+  foreach clock [all_clocks] {
+    set mux [clock_mux [get_full_name [get_property $clock sources]]]
+    lappend roots [get_pins -of_objects [get_cells [$mux getName]] -filter "direction == output"]
+  }
+  foreach {line value port} $cases {
+    unset_case_analysis [get_ports $port]
+  }
+  set slews {}
+  foreach root $roots {
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        lappend slews $root $side $edge [get_property $root slew_${side}_$edge]
+      }
+    }
+  }
+  foreach {line value port} $cases {
+    set_case_analysis $value [get_ports $port]
+  }
+  foreach {root side edge slew} $slews {
+    puts "handoff: $mode $corner clock root [get_full_name $root] $side $edge slew [format %.2f [get_property $root slew_${side}_$edge]] ps held, [format %.2f $slew] ps assigned"
+    set_assigned_transition -$side -$edge $slew $root
+  }
+
+  # An input bounded by a maximum delay that ignores clock latency (the
+  # asynchronous reset into its synchronizer) is timed in the block without
+  # the capture clock's latency, which the model's setup arc credits. Its
+  # setup arcs are raised by the capture register's early clock arrival.
+  set credit [dict create]
+  foreach {line port} [regexp -all -inline -line {^set_max_delay -ignore_clock_latency -from \[get_ports \{(\S+)\}\]} $text] {
+    set paths [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1]
+    if {![llength $paths]} {
+      error "handoff: no path from $port, which the constraints bound"
+    }
+    set clock_pin [get_full_name [get_cells -of_objects [[lindex $paths 0] endpoint]]]/CLK
+    with_output_to_variable arrival [list report_arrival -digits 3 [get_pins $clock_pin]]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> early late]} {
+      error "handoff: no rising clock arrival at $clock_pin"
+    }
+    dict set credit $port $early
+    puts "handoff: $mode $corner setup of $port raised by the early clock arrival at $clock_pin, $early ps"
+  }
+
   write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $out/${top}_${mode}_$corner.raw.lib
+
+  # The two timers still differ by some tenths of a ps on a path, and a view
+  # is read between the load points of its tables, so every check and late
+  # delay is raised and every early delay lowered by HANDOFF_GUARD ps. The
+  # tool writes a delay arc's early times in the group with an sdf_cond.
+  set guard $::env(HANDOFF_GUARD)
+  set channel [open $out/${top}_${mode}_$corner.raw.lib]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set kept {}
+  set shift 0
+  set counts {check 0 late 0 early 0}
+  set port ""
+  foreach line $lines {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> port]} {
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set type ""
+      set early 0
+    } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
+    } elseif {[regexp {^\s*sdf_cond :} $line]} {
+      set early 1
+    } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\(} $line -> table]} {
+      if {[regexp {^(setup|hold|recovery|removal)_} $type]} {
+        set shift $guard
+        if {[regexp {^setup_} $type] && [dict exists $credit $port]} {
+          set shift [expr {$guard + [dict get $credit $port]}]
+        }
+        dict incr counts check
+      } elseif {[regexp {^(rising_edge|falling_edge|combinational)} $type]} {
+        set shift [expr {$early ? -$guard : $guard}]
+        dict incr counts [expr {$early ? "early" : "late"}]
+      }
+    } elseif {[regexp {^\s*\}} $line]} {
+      set shift 0
+    }
+    if {$shift != 0 && [regexp {^(\s*(?:values\()?)"([^"]*)"(.*)$} $line -> head numbers tail]} {
+      set moved [lmap value [split $numbers ","] {format %.2f [expr {$value + $shift}]}]
+      set line "$head\"[join $moved ","]\"$tail"
+    }
+    lappend kept $line
+  }
+  puts "handoff: $mode $corner guard of $guard ps on [dict get $counts check] check,\
+    [dict get $counts late] late and [dict get $counts early] early tables"
+  set channel [open $out/${top}_${mode}_$corner.raw.lib w]
+  puts -nonewline $channel [join $kept "\n"]
+  close $channel
   restamp $out/${top}_${mode}_$corner.raw.lib $out/${top}_${mode}_$corner.lib "/* %s */"
   exit
 }

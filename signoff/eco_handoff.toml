@@ -1,5 +1,6 @@
-# views of release 1.1, from the ECO database; its LEF and pin order are
-# release 1.0's, since ports, pins and outline are frozen
+# views of release 1.1, from the ECO database, committed in eco/views; its
+# LEF and pin order are compared with release 1.0's, since ports, pins and
+# outline are frozen
 [[rebuilt]]
 committed = "views/oqb.lef"
 built = "build/eco/handoff/oqb.lef"
