@@ -898,12 +898,11 @@ Each changed register's D-pin cone is taken from the new netlist, walking back
 from the D pin and stopping at the first net whose function release 1.0
 already has. A candidate net is found by its simulated values and accepted
 only when the solver proves it equal. The walk never stops at a constant and
-never passes a register. The result is 264 cells and 252 cut nets. The cuts
-are register outputs (``cap``, ``reply_cap``, ``reply_counts``,
-``beat_target_sel``, ``pipe_control``, the reset synchronizer) and gates of
-release 1.0, among them the read-data mux output that carries
-``beat_command``, the ``beat_index`` decode and the FIFO input mux. The
-search refuses a cone that reads a bank or a read-data register
+never passes a register. The result is 264 cells and 252 cut nets. Of the
+cuts, 76 are register outputs (``cap``, ``reply_cap``, ``reply_counts``,
+``beat_target_sel``, ``pipe_control``, the reset synchronizer) and 176 are
+outputs of release 1.0's gates, where the command's fields, the beat decode
+and the rest of the FIFO's input already exist. The search refuses a cone that reads a bank or a read-data register
 (``--forbid``), which would copy the 12:1 read-data mux beside the cap
 registers and draw about 200 nets out of the bank channels. Several copies of
 a cut net exist where release 1.0 buffered it (up to 110 for the reset). The

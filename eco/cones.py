@@ -627,6 +627,7 @@ def main():
     }
     json.dump(result, open(args.out, "w"), indent=1)
     write_tcl(args.tcl, result, after, new, functions, args)
+    print(f"cones: {len(new_by_key)} registers compared, {prover.queries} proofs")
     print(f"cones: {len(changed)} changed registers, {len(cells)} cone cells, {len(cuts)} cut nets, "
           f"{len(new_cone_nets)} new cone nets")
     print(f"cones: release 1.0's cones of those registers hold {len(candidates)} cells and "
