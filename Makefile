@@ -86,7 +86,8 @@ signoff: gds handoff $(SYNTH_DIR)/$(DESIGN_TOP).v eco-gds eco-handoff $(ECO_SYNT
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
-# the README's picture, drawn from the routed layout at its final width
-readme-picture: $(LAYOUT_DIR)/final.png
+# the README's pictures of both releases, drawn from the routed layouts
+readme-picture: $(LAYOUT_DIR)/final.png $(ECO_LAYOUT)/final.png
 	mkdir -p doc/images
-	cp $< doc/images/layout.png
+	cp $(LAYOUT_DIR)/final.png doc/images/layout.png
+	cp $(ECO_LAYOUT)/final.png doc/images/layout_1_1.png
