@@ -9,9 +9,12 @@ its size. The column number is a static strap on ``slice_id[3:0]``, tied at
 the top level and held stable from before reset ends. Ports, cell format and
 protocol are given in the Interface specification.
 
-Figures below name the run that produced them. Run 010 is the release run:
-the whole sign-off from a clean checkout of commit 62845b7, the release bars,
-and the hand-off build of the views and their read-back.
+Figures below name the run that produced them. Run 010 is release 1.0's
+release run: the whole sign-off from a clean checkout of commit 62845b7, the
+release bars, and the hand-off build of the views and their read-back.
+Run 011 is release 1.1's, which adds control opcode 3 by a functional ECO on
+release 1.0's layout and issues release 1.0's Liberty views again with the
+fixes below.
 
 Placement
 ---------
@@ -282,6 +285,12 @@ the views are written:
   check and late delay of the written tables is therefore raised by 0.5 ps
   and every early delay lowered by 0.5 ps (the make variable
   ``HANDOFF_GUARD``).
+- ``rst_n`` is bounded by a maximum delay that ignores clock latency, since
+  it is asynchronous and reaches only the first stage of its synchronizer.
+  The layout tool writes its setup arc as a plain check against ``clk`` and
+  credits the clock latency of that stage (310 ps at SS, 225 ps at TT, 177 ps
+  at FF), which the bound does not grant. Its setup tables are raised by the
+  stage's early clock arrival, which each Liberty session reads and logs.
 
 ``make handoff-readback`` reads each view with the kind of tool that takes it
 at the top level. The layout tool reads the abstract with each Liberty view
@@ -302,7 +311,7 @@ input drivers that stand in for the chip's, the block's worst setup slack
 reads +96.6 ps at SS and its worst hold +5.9 ps at FF in function, against
 the sign-off figures of +88.1 ps and +7.0 ps with them.
 
-.. list-table:: Liberty arcs against the block's timing (ps), ``rst_n`` left out
+.. list-table:: Liberty arcs of release 1.0 against the block's timing (ps), ``rst_n`` left out of the first column
    :header-rows: 1
 
    * - Mode and corner
@@ -327,6 +336,22 @@ the sign-off figures of +88.1 ps and +7.0 ps with them.
      - 0.61, 0.56
      - 0.26, 1.06
 
+Release 1.1
+-----------
+
+Release 1.1 changes only logic inside the block (Interface specification,
+Release 1.1). Its ports, pin shapes, pin order, outline and clock tree are
+release 1.0's, so a chip that holds release 1.0 takes release 1.1's GDS,
+netlist, SPEF and Liberty views and keeps the LEF and the pin order file.
+``make eco-handoff`` writes release 1.1's views from the ECO database into
+``build/eco/handoff`` by the same rules, and they are committed in
+``eco/views``. Every sign-off run of release 1.1 compares its LEF and pin
+order with release 1.0's committed ones, and they are equal (run 011).
+The read-back of release 1.1's views, built and committed, passed 58 of 58
+items, as did release 1.0's (run 011). Release 1.1's arcs lie 0.07 ps to
+1.26 ps above the block's own timing in function and 0.17 ps to 1.33 ps in
+shift, release 1.0's 0.07 ps to 1.26 ps and 0.21 ps to 1.33 ps.
+
 Estimates from the SRAM model
 -----------------------------
 
@@ -348,12 +373,6 @@ Known limits
 
 - The SRAM macro has no layout, so the GDS holds it as an empty cell, and DRC
   and LVS take it as a black box.
-- The setup arc of ``rst_n`` in function is the plain check against ``clk``
-  at the pin, so it counts the block's clock latency to the first
-  synchronizer stage (310 ps at SS, 225 ps at TT, 177 ps at FF). The block's
-  own bound of 2,352 ps ignores that latency, so under the same exception the
-  arc is optimistic by that much, and the read-back fails on it. The bound
-  has over 2 ns of slack at every corner.
 - The SPEF comes from the flow's extraction, not from the sign-off command's.
 - The abstract has no antenna figures.
 - In each mode the timer reports the clock port of the other mode without an

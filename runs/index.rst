@@ -108,3 +108,12 @@ that touch the SRAM rest on its typical-only timing view and are estimates.
      - 0
      - 0
      - 9,461
+   * - :doc:`011 <011_release_1_1>`
+     - 0e91a62
+     - Release 1.1: functional ECO on release 1.0's database, whole sign-off of both releases from a clean build, SIGNOFF PASS
+     - +80.7
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 9,456

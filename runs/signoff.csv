@@ -17,3 +17,21 @@ oqb,setup_slack_ns,0.088129
 oqb,synth_cells,48122
 oqb,timed_endpoints,67353
 oqb,wire_length_um,545455
+oqb-eco,bench_cycles,2918
+oqb-eco,bench_egress_payload_gbps,51.02
+oqb-eco,bench_fill_port_rates,7
+oqb-eco,bench_grant_latency_max,3
+oqb-eco,bench_prefill_fill_port_rates,7
+oqb-eco,cell_area_um2,9456.28
+oqb-eco,core_area_um2,33673.5
+oqb-eco,die_area_um2,35278.9
+oqb-eco,excepted_endpoints,4
+oqb-eco,exceptions,5
+oqb-eco,hold_slack_ns,0.008549
+oqb-eco,max_delays_ns,2.352
+oqb-eco,period_ns,1.176
+oqb-eco,power_mw,73.8992
+oqb-eco,setup_slack_ns,0.080652
+oqb-eco,synth_cells,47979
+oqb-eco,timed_endpoints,67353
+oqb-eco,wire_length_um,546732

@@ -11,80 +11,127 @@ egress column.
 ![Routed layout: twelve banks in two rows of facing pairs, row capture along the top edge, egress at the bottom](doc/images/layout.png)
 
 The picture is drawn by `make readme-picture` from the routed layout of
-run 010, with the cells coloured by the unit that they belong to. Repair
-buffers are drawn under the units, so pink shows only where no unit's cells
-lie.
+release 1.0 (run 010), with the cells coloured by the unit that they belong
+to. Repair buffers are drawn under the units, so pink shows only where no
+unit's cells lie. [The picture of release 1.1](doc/images/layout_1_1.png)
+adds the ECO's cells in green.
+
+**Release 1.1.** Release 1.1 adds control opcode 3, "Set every cap"
+(Interface specification, Release 1.1). It is a functional ECO on release
+1.0's routed database: release 1.0's RTL, model, testbench, constraints and
+layout scripts are unchanged, so `make` rebuilds release 1.0's database
+exactly, and the change is the patches in `eco/` with the scripts that apply
+them to that database (Design plan, Release 1.1 ECO). The release run 011
+built both releases from a clean checkout of commit 0e91a62 into an empty
+`build/`. `make signoff SIGNOFF_ARGS=--record` ended in SIGNOFF PASS for
+release 1.0 (30 checks passed; frozen, antenna, levels and record not
+applicable) and for release 1.1 (31 passed; antenna, levels and record not
+applicable), and the project's own checks passed on both layouts.
+`signoff run signoff/oqb_eco.toml --release` then ended in SIGNOFF PASS with
+nothing open (32 checks passed, the record and the frozen check among them;
+antenna and levels not applicable). Later commits change only documents, the
+record and the README picture target. `signoff/pending` and `tb/pending` are
+empty. What remains open is listed under Open items.
 
 **Release 1.0.** The release run 010 built the block from a clean checkout
 of commit 6f2199d into an empty `build/`. On that build, `make signoff`
-with `--record` at commit 62845b7, which changes only the CI report, ended in
-SIGNOFF PASS (30 checks passed; frozen, antenna, levels and record not
-applicable), and the project's own checks passed.
-`signoff run signoff/oqb.toml --release` then ended in SIGNOFF PASS with
-nothing open (31 checks passed, the record check among them; frozen,
-antenna and levels not applicable).
-`signoff/pending` and `tb/pending` are empty. What remains open is listed
-under Open items.
+with `--record` at commit 62845b7 ended in SIGNOFF PASS (30 checks passed;
+frozen, antenna, levels and record not applicable), and the project's own
+checks passed. `signoff run signoff/oqb.toml --release` then ended in
+SIGNOFF PASS with nothing open (31 checks passed). Release 1.1 issues release
+1.0's Liberty views again from its unchanged layout, with the hand-off fix
+below (Hand-off views).
+
+### Changes from release 1.0
+
+| Area | Release 1.1 |
+| --- | --- |
+| Function | Opcode 3 sets the cap of all sixteen inputs; it no longer answers status 1 |
+| Registers | New D-pin logic for the 144 cap flops, the 9 `reply_cap` flops and bits 29:28 of the 24 egress FIFO entries |
+| Layout | 264 cone cells and one repair buffer added, 295 of release 1.0's gates removed; no start cell moved or resized; ports, pins, outline, clock tree and scan chains unchanged |
+| Views | New GDS, netlist, SPEF and Liberty; the LEF and pin order file are release 1.0's |
+| Liberty, both releases | No arc optimistic against the block's own timing: the clock root gets the timer's slew, arcs carry a 0.5 ps guard band, and the reset's setup arc no longer credits a clock latency that its bound ignores |
+| Testbench | Run `every_cap` for opcode 3 (release 1.1); run `read_window`, a directed test of review case R2 (both releases) |
 
 ## Targets
 
-| Target | Specification | Measured | Run, commit |
+Figures of release 1.1 from run 011 (sign-off at 0e91a62). Release 1.0's
+stand in run 010 and were met again in run 011 with the same figures.
+
+| Target | Specification | Measured (release 1.1) | Run, commit |
 | --- | --- | --- | --- |
-| Clock | 850 MHz (1.176 ns) | met at SS: worst setup slack +88.1 ps in function | 010, 62845b7 |
-| Setup at SS (0.63 V, 100 C) | met, 35 ps uncertainty, 5% OCV | +88.1 ps (function), +1,113 ps (shift) | 010, 62845b7 |
-| Hold at SS and FF | met, 8 ps uncertainty | +19.8 ps at SS, +7.0 ps at FF in function; +7.1 ps at FF in shift | 010, 62845b7 |
-| Row inputs and grants | 765 ps input and output delay | set as specified from the mean clock arrival; every port path meets; worst row input +88.1 ps; port registers within 15.7 ps of the mean at SS | 010, 62845b7 |
-| Egress | 530 ps output delay, 470 ps on `eg_ready` | set as specified; every port path meets in the slack check | 010, 62845b7 |
-| Request pin to grant pin | at most 4 cycles | 3 cycles (`bench_grant_latency_max`) | 010, 62845b7 |
-| Egress payload rate | at least 50 Gb/s | 51.02 Gb/s (`bench_egress_payload_gbps`) | 010, 62845b7 |
-| Fill rate | seven port rates from an empty pool and after a one-input prefill | 7.00 and 7.00 port rates (`bench_fill_port_rates`, `bench_prefill_fill_port_rates`) | 010, 62845b7 |
-| Size | about 48,000 cells, 8 to 12 banks | 48,134 cells synthesized (48,122 standard cells and 12 banks); 48,037 without buffers and ties | 010, 62845b7 |
-| Outline | rectangle 3:2, 50% starting utilization | 230.04 x 153.36 um (35,279 um2), 49.95% | 010, 62845b7 |
-| Routing layers | signals M1 to M7, M8 and M9 power only | no signal above M7; no router or DRC violation | 010, 62845b7 |
-| Static IR drop | at most 2% per rail, 2.5 mW per SRAM | 0.94% on VDD, 0.80% on VSS at 73.88 mW | 010, 62845b7 |
-| Threshold voltages | no SLVT; RVT at least 30% of instances | no SLVT; RVT 99.8% of 58,267 logic instances | 010, 62845b7 |
-| Scan | eight chains within 10% | eight chains of 1,629 flops, traced and shifted in simulation | 010, 62845b7 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 16 of 20 in control logic by the testbench alone; 29 of 30 and 18 of 20 with the counter testbench as a second bench | 010, 62845b7 |
-| Coverage | 90% of lines and branches | 100% of lines, 98.7% of branches | 010, 62845b7 |
-| Planted faults | every serious case of both reviews fails a test | 8 of 8 caught | 010, 62845b7 |
+| Clock | 850 MHz (1.176 ns) | met at SS: worst setup slack +80.7 ps in function | 011, 0e91a62 |
+| Setup at SS (0.63 V, 100 C) | met, 35 ps uncertainty, 5% OCV | +80.7 ps (function), +1,113 ps (shift) | 011, 0e91a62 |
+| Hold at SS and FF | met, 8 ps uncertainty | +20.0 ps at SS, +8.5 ps at FF in function; +9.4 ps at FF in shift | 011, 0e91a62 |
+| Row inputs and grants | 765 ps input and output delay | set as specified from the mean clock arrival; every port path meets; port registers within 15.4 ps of the mean at SS | 011, 0e91a62 |
+| Egress | 530 ps output delay, 470 ps on `eg_ready` | set as specified; every port path meets in the slack check | 011, 0e91a62 |
+| Request pin to grant pin | at most 4 cycles | 3 cycles (`bench_grant_latency_max`) | 011, 0e91a62 |
+| Egress payload rate | at least 50 Gb/s | 51.02 Gb/s (`bench_egress_payload_gbps`) | 011, 0e91a62 |
+| Fill rate | seven port rates from an empty pool and after a one-input prefill | 7.00 and 7.00 port rates (`bench_fill_port_rates`, `bench_prefill_fill_port_rates`) | 011, 0e91a62 |
+| Size | about 48,000 cells, 8 to 12 banks | 47,991 cells in the resynthesized patched RTL (47,979 standard cells and 12 banks); 47,903 in the layout without buffers and ties | 011, 0e91a62 |
+| Outline | rectangle 3:2, 50% starting utilization | 230.04 x 153.36 um (35,279 um2), release 1.0's | 011, 0e91a62 |
+| Routing layers | signals M1 to M7, M8 and M9 power only | no signal above M7; no router or DRC violation | 011, 0e91a62 |
+| Static IR drop | at most 2% per rail, 2.5 mW per SRAM | 0.94% on VDD, 0.80% on VSS at 73.90 mW | 011, 0e91a62 |
+| Threshold voltages | no SLVT; RVT at least 30% of instances | no SLVT; RVT 99.7% of 58,237 logic instances | 011, 0e91a62 |
+| Scan | eight chains within 10% | eight chains of 1,629 flops, traced and shifted in simulation | 011, 0e91a62 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 16 of 20 in control logic by the testbench alone | 011, 0e91a62 |
+| Coverage | 90% of lines and branches | 100% of lines, 98.7% of branches | 011, 0e91a62 |
+| Planted faults | every serious case of the reviews fails a test | 5 of 5 in release 1.1's logic; 8 of 8 in release 1.0 | 011, 0e91a62 |
+| ECO | start cells kept, bounds of the Design plan (ECO targets) | 0 moved, 0 resized, 295 removed, 265 added, 880 nets rerouted | 011, 0e91a62 |
 
 ## Hand-off views
 
-`make handoff` builds the views for chip integration from the final
-database into `build/handoff`. The LEF, the Liberty views and the pin order
-file are also committed under [views/](views), and every sign-off run builds
-them again and compares the two. `make handoff-readback` reads every view
-back with the kind of tool that takes it at the top level; in run 010 it
-passed 56 of 56 items. The [Integration notes](doc/integration.rst) describe
-each view and how to use it.
+`make handoff` builds release 1.0's views from its final database into
+`build/handoff`, and `make eco-handoff` builds release 1.1's from the ECO
+database into `build/eco/handoff`, by the same rules. The LEF, the Liberty
+views and the pin order file are committed, release 1.0's under
+[views/](views) and release 1.1's under [eco/views/](eco/views), and every
+sign-off run of each release builds its views again and compares them with
+the committed ones. Release 1.1's LEF and pin order are compared with
+release 1.0's, and are equal, so chip integration takes a new GDS, netlist,
+SPEF and Liberty and keeps the LEF and the pin order.
+
+`make handoff-readback-all` reads every view of both releases back, built
+and committed, with the kind of tool that takes it at the top level. The
+Liberty arcs of every port in both modes at all three corners are compared
+with the block's own timing on the sign-off parasitics, and the read-back
+fails on any arc that is optimistic by any amount. In run 011 all four
+read-backs passed 58 of 58 items, with no arc optimistic and none more than
+1.33 ps pessimistic. The
+[Integration notes](doc/integration.rst) describe each view and how to use
+it.
 
 | View | File | Committed |
 | --- | --- | --- |
 | Layout, SRAMs as empty cells | `oqb.gds` | no |
-| Abstract | `oqb.lef` | `views/` |
-| Timing models at SS, TT and FF, function and scan shift | `oqb_func_SS.lib` and so on | `views/` |
+| Abstract | `oqb.lef` | `views/`, `eco/views/` |
+| Timing models at SS, TT and FF, function and scan shift | `oqb_func_SS.lib` and so on | `views/`, `eco/views/` |
 | Final netlist | `oqb.v` | no |
 | Parasitics (one set of extraction rules for every corner) | `oqb.spef` | no |
 | Constraints by mode | `oqb_func.sdc`, `oqb_shift.sdc` | no |
-| Pin order | `oqb_pins.txt` | `views/` |
+| Pin order | `oqb_pins.txt` | `views/`, `eco/views/` |
 
 ## Using the repository
 
 The tools the project needs are the sign-off command `signoff` (installed on
-the build machine, configured in `signoff/oqb.toml` with the specification's
-limits in `signoff/oqb.limits.toml`), and the synthesis, layout, simulation
-and equivalence tools named in [tools/README.rst](tools/README.rst), with
-their versions. Open tools (Verilator, OpenROAD, OpenSTA, KLayout, rumur) do
-the rest.
+the build machine, configured in `signoff/oqb.toml` for release 1.0 and in
+`signoff/oqb_eco.toml` for release 1.1, both with the specification's limits
+in `signoff/oqb.limits.toml`), and the synthesis, layout, simulation and
+equivalence tools named in [tools/README.rst](tools/README.rst), with their
+versions. Open tools (Verilator, OpenROAD, OpenSTA, KLayout, rumur, and Z3
+for the ECO's cone search) do the rest.
 
-The test command is `make ci`. It runs the reference model's tests, the
-two-column testbench, the counter testbench, the sign-off command on the
-sources with mutants, the flow through placement, the floorplan, Vt, scan and
-reset checks with their self-tests, equivalence of the placed netlist with
-the RTL, and the early sign-off on the placed design. It prints the time of
-each step. On a clean checkout of 62845b7 it took 1,157 s, with a sign-off
-run sharing the machine; the early sign-off (454 s) and the sign-off command
-on the sources with mutants (385 s) take two thirds of it (run 010).
+The test command is `make ci`. It runs both releases' reference model tests,
+the two-column testbench, the counter testbench, the sign-off command on the
+sources (`lock`, `design` and `bench` on release 1.0, and with `coverage` and
+`mutants` on release 1.1, which holds the only RTL that changes), the flow
+through placement, the floorplan, Vt, scan and reset checks with their
+self-tests, equivalence of the placed netlist with the RTL, and the early
+sign-off on the placed design. It prints the time of each step. On a clean
+checkout of 0e91a62 with an empty `HOME` it passed 16 of 16 steps in
+1,308 s, with the release build of run 011 sharing the machine. The sign-off
+command on the sources (504 s) and the early sign-off (387 s) take two thirds
+of it.
 
 | Command | What it does |
 | --- | --- |
@@ -97,7 +144,11 @@ on the sources with mutants (385 s) take two thirds of it (run 010).
 | `make clock-report` | Clock arrival by group, the port window and the worst row inputs split into parts |
 | `make handoff` | The hand-off views in `build/handoff` (`make handoff-views` copies them to `views/`) |
 | `make handoff-readback` | Every hand-off view read back |
-| `make signoff` | The whole flow, the hand-off views, the sign-off command and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make eco-layout` | Release 1.1: the patched copy (`eco-src`), its synthesis, the cone search (`eco-cones`) and the ECO on release 1.0's database |
+| `make eco-bench` | Release 1.1's testbench runs |
+| `make eco-handoff` | Release 1.1's hand-off views in `build/eco/handoff` |
+| `make handoff-readback-all` | Every hand-off view of both releases read back, built and committed |
+| `make signoff` | Both releases: the flow, the ECO, the hand-off views, the sign-off command on `signoff/oqb.toml` and then on `signoff/oqb_eco.toml`, and the project's own checks on both layouts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 
 `build/` is where every result goes; it may be a link to a larger disk.
 
@@ -119,22 +170,30 @@ Nothing is listed in `signoff/pending` or `tb/pending`. These limits stand:
   an empty cell and DRC and LVS take it as a black box. Its power is the
   Liberty figure and the 2.5 mW that the specification adds. The kit has no
   antenna rules.
-- The ECO stage and the hand-off SPEF use the flow's own extraction, not the
-  sign-off command's parasitics.
-- At SS the Liberty views' hold and late clock-to-output arcs are up to
-  2.3 ps short of the open timer's figures for the same paths, because the
-  layout tool that writes them sees a sharper slew at the clock root. The
-  read-back allows 1% of an arc and passes; on the layout of run 008's flow
-  two arcs were just over that.
-- Five mutants survive the testbench. Mutants 93 and 95 (counter byte 2) are
-  caught by `make counters` and mutant 100 (counter byte 2, after
-  4,194,304 drops) by `make counters-long`; mutants 10 (the clock of egress
-  FIFO entry 12's gate inverted) and 102 (no reset on `pipe_bank_sel`) are
-  equivalent, as the Design plan (Verification) argues.
-- The planted fault for a read window one cycle early (review case R2) is
-  caught by the random, drops, reset and ordering runs, but not by a
-  directed test: no run forces a read and an allocation onto one bank in the
-  same cycle.
+- Both releases' ECO stages and hand-off SPEF use the flow's own extraction,
+  not the sign-off command's parasitics.
+- The Liberty views carry a guard band of 0.5 ps, and at function SS the
+  least pessimistic arc is 0.07 ps above the block's own timing. A layout
+  change that moves the two timers further apart than that would fail the
+  read-back, and the guard would then be raised.
+- In release 1.1 the worst setup path at SS ends at the cap registers, through
+  the new command decode (an OR4 with 26 loads), at +80.7 ps against
+  release 1.0's +88.1 ps. The ECO made no timing repair.
+- The cone search matches nets of the two netlists by random simulation and
+  proves each match with Z3. Its choice of which copy of a buffered net to
+  reuse depends on placement, so the number of removed gates lies between
+  the bounds of the plan rather than at one figure.
+- Release 1.1's random runs draw opcodes at random, and no count of opcode 3
+  commands in them was taken; opcode 3 is covered by `+test=every_cap`.
+- Release 1.1's mutants check leaves one mutant of 30 and four of 20 in
+  control logic to the testbench alone. With the counter testbench as a
+  second bench, mutants 10, 100 and 102 survive, as in release 1.0: mutant
+  100 (counter byte 2 after 4,194,304 drops) is caught by `make
+  counters-long`, and 10 and 102 are equivalent, as the Design plan
+  (Verification) argues. No mutant of the sign-off runs fell into release
+  1.1's new lines; planted faults cover them.
 - The worst row input still carries about 150 to 175 ps of hold delay cells
   at SS, placed by hold repair after the tree on the placement estimate, and
   differs by 15 ps between two grid variants (run 009).
+- The four-state testbench runs (`make bench-sim`) were not run for
+  release 1.1.
