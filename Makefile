@@ -11,6 +11,15 @@ export FLOW_HOME
 
 all: gds
 
+# make GRADE=1ghz TARGET builds the 1 GHz grade (release 2.0) into build/1ghz
+GRADE ?=
+ifneq ($(GRADE),)
+ifneq ($(GRADE),1ghz)
+$(error GRADE is 1ghz or empty, not $(GRADE))
+endif
+include grade/grade.mk
+endif
+
 include tools/tools.mk
 include flow/frontend.mk
 include flow/layout.mk
@@ -23,6 +32,10 @@ include model/model.mk
 include eco/eco.mk
 include checks/own.mk
 include checks/checks.mk
+include flow/stage_inputs.mk
+ifneq ($(GRADE),)
+include grade/stages.mk
+endif
 
 # reference model, of release 1.0 and of release 1.1
 model-test: eco-src

@@ -16,3 +16,16 @@ check-vt-selftest:
 			echo "vt selftest: $$case fails as it must"; \
 		fi; \
 	done
+
+# failing endpoints of a routed database in classes, with sign-off's
+# parasitics where a folder of them is given
+PATH_CLASS_ODB ?= $(LAYOUT_DIR)/7_eco.odb
+PATH_CLASS_PARASITICS ?=
+PATH_CLASS_LOG ?= $(LAYOUT_DIR)/path_classes.log
+
+.PHONY: path-classes
+path-classes: $(PLATFORM_MANIFEST)
+	mkdir -p $(dir $(PATH_CLASS_LOG))
+	env $(BACKEND_ENV) PATH_CLASS_ODB=$(PATH_CLASS_ODB) PATH_CLASS_PARASITICS=$(PATH_CLASS_PARASITICS) \
+		$(call run_layout,checks/path_classes.tcl,$(PATH_CLASS_LOG),$(LAYOUT_THREADS))
+	@grep "^class\|^path classes\|^worst\|^window" $(PATH_CLASS_LOG)
