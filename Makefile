@@ -6,7 +6,7 @@ ECO_SIGNOFF_CONFIG := signoff/oqb_eco.toml
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all ci ci-signoff early model-test check-vt-placed check-scan-placed signoff own-checks readme-picture
+.PHONY: all ci ci-signoff early model-test check-vt-placed check-scan-placed signoff signoff-grade own-checks readme-picture
 .DELETE_ON_ERROR:
 
 all: gds
@@ -60,9 +60,20 @@ check-vt-placed: $(LAYOUT_DIR)/3_place.def
 check-scan-placed: $(LAYOUT_DIR)/3_place.v
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(LAYOUT_DIR)/3_place.v
 
-# every landing: sources, the flow through placement, equivalence and the own checks
-CI_STEPS := model-test columns columns-sim counters ci-signoff place check-floorplan check-floorplan-selftest check-vt-placed \
-	check-vt-selftest equivalence early check-scan-placed check-scan-selftest check-reset-x check-reset-x-selftest
+# any target for the 1 GHz grade: make grade-TARGET is make GRADE=1ghz TARGET
+grade-%:
+	$(MAKE) --no-print-directory GRADE=1ghz $*
+
+# Every landing: sources and benches of releases 1.0 and 1.1, the stage inputs
+# of both releases held to their record, and the 1 GHz grade's flow through
+# placement with its equivalence, early sign-off and own checks. Release
+# 1.0's placement, equivalence and early sign-off are left to make signoff:
+# its stage inputs cannot change unseen, and the grade is the layout that
+# changes.
+CI_STEPS := model-test columns columns-sim counters ci-signoff check-stage-inputs check-stage-inputs-selftest \
+	grade-place grade-check-floorplan check-floorplan-selftest grade-check-vt-placed check-vt-selftest \
+	grade-equivalence grade-early grade-check-scan-placed grade-check-scan-selftest grade-check-reset-x \
+	grade-check-reset-x-selftest
 
 ci:
 	@passed=0; failed=0; begin=$$(date +%s); \
@@ -89,18 +100,33 @@ own-checks: final
 # compares with the committed ones (SIGNOFF_ARGS=--record renews the record)
 SIGNOFF_ARGS ?=
 
-# Release 1.0 first, then the ECO of release 1.1 on its database; one sign-off
-# run at a time, because two together exceed the machine's memory.
+# Release 1.0 first, then the ECO of release 1.1 on its database, then the
+# 1 GHz grade (release 2.0); one sign-off run at a time, because two together
+# exceed the machine's memory.
 signoff: gds handoff $(SYNTH_DIR)/$(DESIGN_TOP).v eco-gds eco-handoff $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	exit $$status
 
-# the README's pictures of both releases, drawn from the routed layouts
+# the 1 GHz grade alone: its layout, views and synthesis, its sign-off run and
+# its own checks
+GRADE_SIGNOFF_CONFIG := signoff/oqb_1ghz.toml
+
+signoff-grade:
+	$(MAKE) --no-print-directory GRADE=1ghz gds handoff synth
+	@status=0; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory GRADE=1ghz own-checks || status=1; \
+	exit $$status
+
+# the README's pictures of the three releases, drawn from the routed layouts
 readme-picture: $(LAYOUT_DIR)/final.png $(ECO_LAYOUT)/final.png
+	$(MAKE) --no-print-directory GRADE=1ghz final
 	mkdir -p doc/images
 	cp $(LAYOUT_DIR)/final.png doc/images/layout.png
 	cp $(ECO_LAYOUT)/final.png doc/images/layout_1_1.png
+	cp build/1ghz/layout/final.png doc/images/layout_2_0.png

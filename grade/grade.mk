@@ -24,3 +24,6 @@ override RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(
 override FUNC_SDC := grade/constraints/func.sdc
 override SDC_FILES := grade/constraints/func.sdc constraints/shift.sdc constraints/derates.sdc
 override LAYOUT_SDC_FILES := $(SDC_FILES)
+
+# the own checks read release 1.1's sources too
+override CHECK_RTL_FILES := $(RTL_FILES)

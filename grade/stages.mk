@@ -40,6 +40,11 @@ PORT_CLOCK_TRIM_CELLS := BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L
 WINDOW_PORTS := row_data row_start row_end row_valid row_class row_req scan_in slice_id
 ECO_HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
+# Hold margin of the ECO on the extracted routes (ps at FF): each ps costs
+# about 2.5 ps of setup at SS on a row input, whose least window is some
+# 20 ps (Design plan, section on the grade).
+ECO_HOLD_MARGIN := 3
+
 # each grant register held in a region under its pin (um, rows)
 GRANT_REGION_WIDTH := 4.0
 GRANT_REGION_ROWS := 4
@@ -60,3 +65,21 @@ $(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOU
 			$(call run_layout,flow/eco.tcl,$(LAYOUT_DIR)/7_eco_$(mode).log,$(ROUTE_THREADS)); \
 		input=$(LAYOUT_DIR)/7_eco_$(mode).odb;) \
 	cp $$input $(LAYOUT_DIR)/7_eco.odb
+
+# The hand-off's constraints in function come from the grade's file; an
+# explicit rule, which make takes ahead of the project's pattern rule.
+$(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc: $(HANDOFF_PHYSICAL) $(GRADE_SDC_func) constraints/derates.sdc
+	env $(HANDOFF_ENV) SDC_FILE=$(GRADE_SDC_func) HANDOFF_STEP=constraints HANDOFF_MODE=func \
+		$(call run_layout,flow/handoff.tcl,$(HANDOFF_DIR)/func_sdc.log,$(LAYOUT_THREADS))
+	@! grep -q "^set_driving_cell\|^source" $@ || { echo "handoff: $@ keeps a driver or a sourced file"; exit 1; }
+
+# the grade's views are committed in grade/views (make handoff-views)
+HANDOFF_COMMITTED_DIR := grade/views
+
+# equivalence against release 1.1's patched sources, which the grade's design file names
+$(eval release_prove_equal = $(value prove_equal))
+prove_equal = $(call release_prove_equal,$(1),$(2),$(3),$(4),$(5),$(6),$(7)) --design $(ECO_DESIGN)
+
+# the reset check's self-test drops a reset from the egress unit, which
+# release 1.1's patches leave as it is in rtl/
+RESET_X_SELFTEST_RTL := $(patsubst $(ECO_SRC)/rtl/oqb_egress.sv,$(CHECKS_DIR)/selftest/rtl/oqb_egress.sv,$(CHECK_RTL_FILES))

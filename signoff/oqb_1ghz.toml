@@ -68,3 +68,18 @@ plusargs = ["+drops=65600"]
 [[goal]]
 figure = "period_ns"
 max = 1.0
+
+# the grade's views, from its final database, committed in grade/views; its
+# LEF and pin order are compared with release 1.1's committed ones, since the
+# grade keeps release 1.1's ports, pins, straps and outline
+[[rebuilt]]
+committed = "eco/views/oqb.lef"
+built = "build/1ghz/handoff/oqb.lef"
+
+[[rebuilt]]
+committed = "eco/views/oqb_pins.txt"
+built = "build/1ghz/handoff/oqb_pins.txt"
+
+[[rebuilt]]
+committed = "grade/views/oqb_*.lib"
+built = "build/1ghz/handoff/oqb_*.lib"

@@ -367,7 +367,7 @@ unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
 hold_scan_enable
-reset_path -hold -from $window_ports
+unset_path_exceptions -hold -from $window_ports
 puts "cts: hold on [llength $window_ports] budgeted input ports left to the ECO"
 
 detailed_placement

@@ -43,6 +43,10 @@ if {$setup < 0 || $hold < 0} {
   }
   if {$hold < 0} {
     release_scan_enable
+    # the repair takes plain buffers where they give more delay for their
+    # area, so every other buffer is barred while it runs; no repair follows
+    # in this session
+    set_dont_use {BUF*_ASAP7_75t_* HB*_ASAP7_75t_*}
     unset_dont_use $::env(ECO_HOLD_CELLS)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_ARGS)
     set_dont_use $::env(ECO_HOLD_CELLS)
@@ -96,6 +100,12 @@ write_db $::env(ECO_OUTPUT)
 write_def $::env(LAYOUT_DIR)/final.def
 write_verilog $::env(LAYOUT_DIR)/final.v
 
+# the constraints are read again on the extracted layout, since the register
+# that the port budgets count from is picked by its arrival, which the
+# rerouted clock wires move
 extract_parasitics -for_timing -ext_model_file $platform(rcx_rules)
+read_sdc $::env(SDC_FILE)
 lassign [worst_slacks] setup hold
 puts [format "eco: after, worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
+report_checks -path_delay max -group_path_count 10 -digits 1 -format end
+report_checks -path_delay min -group_path_count 10 -digits 1 -format end
