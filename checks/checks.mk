@@ -28,4 +28,4 @@ path-classes: $(PLATFORM_MANIFEST)
 	mkdir -p $(dir $(PATH_CLASS_LOG))
 	env $(BACKEND_ENV) PATH_CLASS_ODB=$(PATH_CLASS_ODB) PATH_CLASS_PARASITICS=$(PATH_CLASS_PARASITICS) \
 		$(call run_layout,checks/path_classes.tcl,$(PATH_CLASS_LOG),$(LAYOUT_THREADS))
-	@grep "^class\|^path classes\|^worst\|^window" $(PATH_CLASS_LOG)
+	@grep "^class\|^margin\|^path classes\|^worst\|^window" $(PATH_CLASS_LOG)

@@ -74,9 +74,11 @@ proc path_class {start end} {
   return "$end_unit"
 }
 
-proc class_table {kind corner} {
+# failing endpoints, or with a limit above 0 every endpoint up to that slack
+proc class_table {kind corner {limit 0.0}} {
   set paths [find_timing_paths -path_delay $kind -scenes $corner -group_path_count 1000000 \
-    -endpoint_path_count 1 -slack_max 0.0]
+    -endpoint_path_count 1 -slack_max $limit]
+  set label [expr {$limit > 0.0 ? "margin" : "class"}]
   set classes {}
   foreach path $paths {
     set start [get_full_name [get_property $path startpoint]]
@@ -100,8 +102,14 @@ proc class_table {kind corner} {
   foreach class [lsort [dict keys $classes]] {
     lassign [dict get $classes $class] count tns worst worst_start worst_end
     incr total $count
+    set check [expr {$kind eq "max" ? "setup" : "hold"}]
+    if {$label eq "margin"} {
+      puts [format "margin %s %s %-14s %6d endpoints, worst %8.1f ps, worst from %s to %s" \
+        $check $corner $class $count $worst $worst_start $worst_end]
+      continue
+    }
     puts [format "class %s %s %-14s %6d endpoints, worst %8.1f ps, TNS %10.1f ps, worst from %s to %s" \
-      [expr {$kind eq "max" ? "setup" : "hold"}] $corner $class $count $worst $tns $worst_start $worst_end]
+      $check $corner $class $count $worst $tns $worst_start $worst_end]
     # the class's worst path in full, and the same path at the other check
     set from [expr {[string first / $worst_start] < 0 ? [get_ports $worst_start] : [get_pins $worst_start]}]
     set to [expr {[string first / $worst_end] < 0 ? [get_ports $worst_end] : [get_pins $worst_end]}]
@@ -110,7 +118,8 @@ proc class_table {kind corner} {
       report_checks -path_delay $check -scenes $scene -from $from -to $to -fields {slew cap input_pins} -digits 1
     }
   }
-  puts [format "class %s %s all %d failing endpoints" [expr {$kind eq "max" ? "setup" : "hold"}] $corner $total]
+  puts [format "%s %s %s all %d %s endpoints" $label [expr {$kind eq "max" ? "setup" : "hold"}] $corner $total \
+    [expr {$label eq "margin" ? "timed" : "failing"}]]
 }
 
 report_worst_slack -max -digits 1
@@ -119,6 +128,9 @@ class_table max SS
 class_table min FF
 class_table min SS
 class_table max FF
+# each class's worst slack, met or not, at the two checks that bind
+class_table max SS 1e9
+class_table min FF 1e9
 
 # The row inputs' window: for each endpoint of a row input, the setup slack at
 # SS plus its hold slack at FF scaled by the path's own SS to FF delay ratio,

@@ -338,3 +338,59 @@ check, run or fault that covers it.
        runs on the committed views too.
      - ``make handoff-readback`` and its run on the committed views
        (run 011).
+
+Release 2.0 review
+------------------
+
+Release 2.0 closes release 1.1's function at 1,000 ps as a new layout (Design
+plan, Release 2.0: the 1 GHz grade). Its review recomputed the budgets at
+1,000 ps from the requirements, the plan, the specification's limits and the
+released design's runs, constraints and flow settings. The egress ports, the
+SRAM paths, the Vt rule, the port-register skew rule, power, IR drop, scan
+shift and keeping release 1.1's LEF showed no fault. Each finding below names
+the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 26 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The row inputs' window is about 11 ps at SS, and a hold repair with
+       the flow's 15 ps margin and RVT delay cells overshoots it; release
+       1.1's layout at 1,000 ps misses setup on every row input.
+     - Serious
+     - A shorter tree (LVT clock path), row-input hold repaired only in the
+       ECO on the extracted routes with a 3 ps margin, and LVT delay cells
+       there; the window's budget derived in the Design plan.
+     - Setup at SS and hold at FF on every row input in the grade's sign-off;
+       the window before and after in runs 012 to 014 (``make
+       path-classes``).
+   * - G2
+     - The locked limits give only the longest period, so a grade built at
+       the default period would pass as the faster grade.
+     - Serious
+     - The grade's design file at 1.0 ns, the period passed to the
+       constraints through mode ``func``'s variables, with no default in
+       the constraints, and a goal on ``period_ns``.
+     - The goal in the grade's sign-off; release 1.1's layout judged at the
+       default period fails it (runs 012 and 013).
+   * - G3
+     - Grade settings in shared files would rebuild release 1.0 from the
+       clock tree on, and the ECO with it.
+     - Minor
+     - The grade in ``grade/`` with its own settings and scripts, built by
+       the project's rules into ``build/1ghz``.
+     - ``make check-stage-inputs`` in CI, with its self-test on a changed
+       setting and a changed script.
+   * - G4
+     - A grant register away from its pin spends the output budget.
+     - Minor
+     - A placement region holds each grant register and its output inverter
+       under its pin.
+     - The grants' setup slack at SS in the grade's sign-off (+42.8 ps in
+       run 014's classes).

@@ -975,3 +975,162 @@ A replaced net counts twice, once as a removed net of release 1.0 and once as
 a new net. The trial ECO added 265 cells (one buffer from repair), removed
 295, moved and resized none, and rerouted 880 nets. Of these, 265 are new,
 295 were removed, 307 gained or lost loads, and 13 were moved by the router.
+
+Release 2.0: the 1 GHz grade
+----------------------------
+
+Release 2.0 closes release 1.1's function again at 1,000 ps as a new layout
+in release 1.1's outline, with its ports, pins and supply straps, so that the
+chip takes a new GDS, netlist, SPEF and Liberty and keeps release 1.1's LEF and
+pin order. Its sources are release 1.1's (``rtl/`` with the patches in
+``eco/``), its testbench and runs are release 1.1's at 1,000 ps, and the
+specification's limits hold unchanged: port budgets in picoseconds, the
+uncertainties, Vt rules, scan at 100 MHz, IR drop, layers and outline.
+
+Build
+~~~~~
+
+The grade lives in ``grade/``: its design file (release 1.1's sources with a
+period and target of 1.0 ns for ``clk``), its constraints in function (which
+take the period from ``CLK_PERIOD_PS`` and have no default), its settings
+(``grade/stages.mk``) and the stage scripts that differ from the project's
+(``grade/flow``). ``make GRADE=1ghz TARGET`` (or ``make grade-TARGET``)
+builds it into ``build/1ghz`` with the project's make rules, each stage
+summing the grade's script where it has one. The ECO rule and the hand-off's
+constraints rule are the two rules that the grade restates, since the
+project's name ``constraints/MODE.sdc``.
+
+Releases 1.0 and 1.1 read none of these files, and no file that their stages
+read changed: ``make check-stage-inputs`` holds the committed inputs and
+settings of each of their stages to the record ``flow/stage_inputs.txt``,
+and fails, naming the stage, on a changed setting or script (its self-test
+shows both).
+
+The sign-off configuration ``signoff/oqb_1ghz.toml`` (``oqb-1ghz``)
+includes the specification's limits unchanged. Their ``clk`` entry gives
+only the longest period, 1.176 ns, so the grade's design file sets 1.0 ns,
+mode ``func`` passes ``CLK_PERIOD_PS`` to the constraints through its
+variables, and a goal holds ``period_ns`` to at most 1.0. Judged at the
+default period, release 1.1's layout fails that goal (run 012).
+
+Timing budget at 1,000 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets stay in picoseconds, because the row buses cross sixteen
+columns without repeater flops, so the block's share of each port path
+shrinks by the whole 176 ps. Each budget below is further cut by the 5%
+derates on the clock tree, about a tenth of the mean clock arrival: 35 ps on
+release 1.1's tree (mean arrival 352.8 ps at SS) and 26 ps on the grade's
+(261.9 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Path
+     - Derivation
+     - Budget at SS
+   * - Row input pin to capture flop
+     - 1,000 - 765 - 35
+     - 200 ps
+   * - Grant flop to ``row_gnt``
+     - 1,000 - 765 - 35
+     - 200 ps
+   * - ``eg_ready`` to FIFO state
+     - 1,000 - 470 - 35
+     - 495 ps
+   * - Stream flop to ``eg_*``
+     - 1,000 - 530 - 35
+     - 435 ps
+   * - Allocation loop, crossbar, link lookup
+     - 1,000 - 35
+     - 965 ps
+   * - SRAM read to channel register
+     - 1,000 - 35 + 70 advance - 240 (218 ps read plus 10%)
+     - About 795 ps for wire and setup
+   * - Channel register to SRAM input
+     - 1,000 - 35 - 70 advance - 55 (50 ps setup plus 10%)
+     - About 840 ps
+
+``rst_n`` is bounded to two periods (2,000 ps) from its input delay.
+
+Row inputs' window
+~~~~~~~~~~~~~~~~~~
+
+A row input meets setup at SS and hold at FF only if the delay between pin
+and capture flop fits a window. At SS the delay may be at most
+
+   200 - setup of the flop - clock terms at SS,
+
+where the clock terms are the reference register's late arrival less the
+capture flop's early arrival: a tenth of the mean arrival from the derates,
+plus the capture flop's own offset from the mean. At FF the delay must be at
+least
+
+   hold of the flop + 8 ps uncertainty + clock terms at FF.
+
+Delay scales from FF to SS by a ratio r (2.3 to 2.6 for the delay cells and
+buffers on these paths), so the window at SS is the first bound less r times
+the second. Run 009 measured the worst row input at SS as 29.5 ps of port
+buffer, 3.8 ps of wire, 21.0 ps of setup and 54.5 ps of clock terms, which
+leaves 91.2 ps for hold delay, against some 34 ps at FF, 80 ps at SS: about
+11 ps.
+
+The project measures the window on each row-input endpoint as its setup slack
+at SS plus r times its hold slack at FF, with r the path's own ratio of SS to
+FF delay (``make path-classes``). That is the room left at SS once hold is met
+exactly by delay that scales like the path's. On release 1.1's layout at
+1,000 ps (run 012) the least window was -18.6 ps and the median 3.8 ps, 324
+endpoints below zero: its hold repair overshoots, with three RVT delay cells
+giving 67 ps at FF where some 50 were needed, and every row input missed
+setup.
+
+The grade widens the window before its first layout in three ways:
+
+1. A shorter tree. The tree's buffers, the banks' and port registers' clock
+   buffers, the clock mux and the 80 clock gates are LVT. The mean arrival
+   falls from 352.8 to 261.9 ps at SS and from 198.3 to 157.6 ps at FF, and
+   the tree from ten levels to eight, which gives back 9.1 ps of setup derate
+   at SS and 4.1 ps of hold derate at FF (about 10 ps at SS).
+2. Row-input hold repaired only on the extracted routes. The tree stage
+   repairs hold on the placement estimate with a 15 ps margin; it leaves the
+   budgeted input ports (rows, ``scan_in``, ``slice_id``) out, by a false
+   path for hold that holds only during that repair. The ECO repairs them on
+   the extracted routes with a margin of 3 ps at FF, about 7 ps at SS, which
+   fits a window of 20 ps or more.
+3. LVT delay cells for that repair. Their steps are finer than those of the
+   plain buffers that the repair otherwise takes (2,320 RVT BUFx2 and 915
+   BUFx4 in the first layout, about 17 ps each at FF), so a path is not
+   overshot by a whole step.
+
+With these, the first layout (run 013) left 17 endpoints 16.9 ps or less
+short of setup at SS, all row inputs whose hold had been overshot by one
+RVT buffer; the second (run 014) met both checks on every row input, with a
+least window of 27.4 ps and a median of 41.5 ps.
+
+Grants
+~~~~~~
+
+A grant has 200 ps less 26 ps of derates; clock-to-output of its register and
+the output inverter take about 110 ps at SS. Each grant register and the
+inverter that drives its pin are held by a placement region of 4.0 um by four
+rows under the pin (``grade/flow/place.tcl``), and the wire from the
+allocator to the register crosses the top band inside the allocation cycle.
+The grants keep 42.8 ps of setup slack at SS (run 014).
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+No SLVT anywhere, and RVT at least 30% of instances, as before. LVT goes:
+
+- where synthesis at 1,000 ps needs it (1,158 of 48,090 cells);
+- on the whole clock path: tree, bank and port clock buffers, clock mux and
+  clock gates;
+- where setup repair swaps a cell's threshold on a failing path;
+- in the ECO's delay cells on the budgeted input ports.
+
+Flops stay RVT in the tree stage and later; placement's sizing may take an
+LVT scan flop, and took 50 of 13,032. The internal hold repair of the tree
+stage keeps RVT delay cells, which give more delay for their leakage. The
+grade's layout has RVT on 92.3% of 57,341 logic instances (run 014), and its
+leakage stands beside release 1.1's 1.56 mW at TT in the grade's sign-off run.

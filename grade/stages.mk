@@ -83,3 +83,10 @@ prove_equal = $(call release_prove_equal,$(1),$(2),$(3),$(4),$(5),$(6),$(7)) --d
 # the reset check's self-test drops a reset from the egress unit, which
 # release 1.1's patches leave as it is in rtl/
 RESET_X_SELFTEST_RTL := $(patsubst $(ECO_SRC)/rtl/oqb_egress.sv,$(CHECKS_DIR)/selftest/rtl/oqb_egress.sv,$(CHECK_RTL_FILES))
+
+# the views follow the grade's hand-off script as the project's follow its own
+$(HANDOFF_PHYSICAL) $(HANDOFF_SDCS) $(HANDOFF_LIBS): $(GRADE_FLOW)/handoff.tcl
+
+# Liberty guard band (ps): release 1.0's 0.5 ps left a shift arc of the
+# grade's rst_n 0.2 ps optimistic at SS (make handoff-readback)
+HANDOFF_GUARD := 0.8

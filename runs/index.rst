@@ -117,3 +117,21 @@ that touch the SRAM rest on its typical-only timing view and are estimates.
      - 0
      - 0
      - 9,456
+   * - :doc:`012 <012_release_1_1_at_1ghz>`
+     - 0e91a62 (layout) and 8ba313f
+     - Release 1.1's layout timed at 1,000 ps: endpoints classed, row inputs' window measured
+     - -95.3
+     - -57,990
+     - +8.5
+     - 0
+     - 0
+     - 9,456
+   * - :doc:`013 <013_grade_first_layout>`
+     - 8ba313f
+     - 1 GHz grade, first layout: LVT clock path, row-input hold in the ECO, grant regions; 17 row inputs miss setup
+     - -16.9
+     - -59.1
+     - +3.4
+     - 0
+     - 0
+     - 9,353 before the ECO

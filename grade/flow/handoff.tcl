@@ -328,7 +328,10 @@ if {$step eq "liberty"} {
   # setup arcs are raised by the capture register's early clock arrival.
   set credit [dict create]
   foreach {line port} [regexp -all -inline -line {^set_max_delay -ignore_clock_latency -from \[get_ports \{(\S+)\}\]} $text] {
-    set paths [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1]
+    # the worst path to a register: on the grade's netlist the worst of all
+    # ends at an internal pin of the reset bypass mux, not at a register
+    set paths [find_timing_paths -from [get_ports $port] -to [all_registers -data_pins] -path_delay max \
+      -group_path_count 1]
     if {![llength $paths]} {
       error "handoff: no path from $port, which the constraints bound"
     }
@@ -337,8 +340,28 @@ if {$step eq "liberty"} {
     if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> early late]} {
       error "handoff: no rising clock arrival at $clock_pin"
     }
-    dict set credit $port $early
-    puts "handoff: $mode $corner setup of $port raised by the early clock arrival at $clock_pin, $early ps"
+    # A path from the port that ends at no register (inside the reset bypass
+    # mux) and has less slack than the register's is not in the model, so the
+    # arc is raised further by what it lacks against the register's path.
+    # Rising and falling inputs are taken apart, since one credit serves both.
+    set shortfall 0.0
+    set short_end ""
+    foreach edge {rise fall} {
+      set to_register [find_timing_paths -${edge}_from [get_ports $port] -to [all_registers -data_pins] \
+        -path_delay max -group_path_count 1]
+      set worst [find_timing_paths -${edge}_from [get_ports $port] -path_delay max -group_path_count 1]
+      if {![llength $to_register] || ![llength $worst]} {
+        error "handoff: no $edge path from $port, which the constraints bound"
+      }
+      set lack [expr {[get_property [lindex $to_register 0] slack] - [get_property [lindex $worst 0] slack]}]
+      if {$lack > $shortfall} {
+        set shortfall $lack
+        set short_end "$edge to [get_full_name [[lindex $worst 0] endpoint]]"
+      }
+    }
+    dict set credit $port [expr {$early + $shortfall}]
+    puts "handoff: $mode $corner setup of $port raised by the early clock arrival at $clock_pin, $early ps,\
+      and by [format %.3f $shortfall] ps that a path ($short_end) lacks"
   }
 
   write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $out/${top}_${mode}_$corner.raw.lib
