@@ -14,7 +14,7 @@ release run: the whole sign-off from a clean checkout of commit 62845b7, the
 release bars, and the hand-off build of the views and their read-back.
 Run 011 is release 1.1's, which adds control opcode 3 by a functional ECO on
 release 1.0's layout and issues release 1.0's Liberty views again with the
-fixes below.
+fixes below. Runs 013 and 014 are the 1 GHz grade's (release 2.0).
 
 Placement
 ---------
@@ -351,6 +351,52 @@ The read-back of release 1.1's views, built and committed, passed 58 of 58
 items, as did release 1.0's (run 011). Release 1.1's arcs lie 0.07 ps to
 1.26 ps above the block's own timing in function and 0.17 ps to 1.33 ps in
 shift, release 1.0's 0.07 ps to 1.26 ps and 0.21 ps to 1.33 ps.
+
+Release 2.0: the 1 GHz grade
+----------------------------
+
+Release 2.0 is release 1.1's function closed again as a new layout for the
+chip's faster bin, with the core clock at 1,000 ps (Design plan, Release 2.0:
+the 1 GHz grade). Its ports, pin shapes and places, pin order, M9 supply
+straps and outline are release 1.1's, so a chip that holds release 1.1 takes
+the grade's GDS, netlist, SPEF and Liberty and keeps the LEF and the pin
+order file. ``make GRADE=1ghz handoff`` writes the grade's views into
+``build/1ghz/handoff`` by the same rules, from the grade's constraints, and
+they are committed in ``grade/views``. Every sign-off run of the grade
+compares its LEF and pin order with release 1.1's committed ones in
+``eco/views``, and they are equal byte for byte (run 014).
+
+Period and budgets. The period of ``clk`` is 1,000 ps; scan shift stays at
+10,000 ps. The port budgets are the specification's, in picoseconds, as for
+release 1.1: 765 ps of input delay on the row buses and of output delay on the
+grants, 470 ps on ``eg_ready`` and 530 ps on the egress outputs, all from the
+mean clock arrival at the block's registers, with minimum delays of 0 ps. The
+block's own share is therefore 200 ps on the row inputs and grants, 495 ps
+from ``eg_ready`` and 435 ps to the egress outputs, less the setup
+uncertainty of 35 ps already taken.
+
+Clock. The grade's tree is shorter: the mean arrival at the registers is
+262.6 ps at SS, 195.0 ps at TT and 157.7 ps at FF in function (run 014),
+against 352.8 ps at SS for release 1.1, and the port registers lie within
+37.8 ps of that mean at SS. A chip tree balanced to release 1.1's instances
+must therefore be balanced again for the grade; the Liberty views give the
+grade's latency.
+
+Power, per instance, at TT on the specification's workload at 1,000 ps
+(run 014): 80.32 mW, of which 63.86 mW in the twelve banks (with the
+specification's 2.5 mW each) and 1.561 mW leakage (release 1.1: 73.90 mW and
+1.556 mW). That is about 115 mA from the 0.7 V supply. The static IR drop
+inside the block is 1.13% (7.9 mV), against release 1.1's 0.94%, within the
+specification's 2%; the chip's own drop adds to it.
+
+Liberty. The grade's views carry a guard band of 0.8 ps (release 1.1: 0.5
+ps), since at 0.5 ps one shift arc of ``rst_n`` was 0.2 ps optimistic at SS.
+On the grade's netlist the reset's worst path in function ends at the input
+of the reset bypass mux, not at the synchronizer, so the reset's setup arcs
+are raised by the shortfall of that path as well (16 to 22 ps). The
+read-back of the grade's built views passed 58 of 58 items, with function
+arcs 0.59 ps to 6.64 ps and shift arcs 0.09 ps to 1.60 ps above the block's
+own timing (run 014).
 
 Estimates from the SRAM model
 -----------------------------

@@ -1132,5 +1132,8 @@ No SLVT anywhere, and RVT at least 30% of instances, as before. LVT goes:
 Flops stay RVT in the tree stage and later; placement's sizing may take an
 LVT scan flop, and took 50 of 13,032. The internal hold repair of the tree
 stage keeps RVT delay cells, which give more delay for their leakage. The
-grade's layout has RVT on 92.3% of 57,341 logic instances (run 014), and its
-leakage stands beside release 1.1's 1.56 mW at TT in the grade's sign-off run.
+grade's layout has RVT on 92.3% of 57,341 logic instances (run 014). Its
+leakage at TT is 1.561 mW against release 1.1's 1.556 mW (sign-off power
+check, run 014 and run 011), with 4,392 LVT instances against release 1.1's
+about 175, and 1,228 fewer delay cells; the split between the two was not
+measured.

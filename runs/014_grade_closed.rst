@@ -127,3 +127,47 @@ Own checks
 macro orientation and channels, routing layers, utilization 49.95%, eight
 chains of 1,629), Vt as above, scan shift through all eight chains, and the
 four-state reset simulation on the synthesized and final netlists.
+
+Hand-off views
+--------------
+
+``make GRADE=1ghz handoff`` and ``make GRADE=1ghz handoff-readback``. The
+first read-back failed on the reset's setup arc, 21.1 ps optimistic at
+function SS (18.4 ps at TT, 15.3 ps at FF), and on one shift arc of the same
+port 0.2 ps optimistic at SS. On the grade's netlist the reset's worst path
+ends at an input of the reset bypass mux rather than at the synchronizer, so
+the arc that the model takes from the synchronizer's path, raised by its
+clock arrival, lacked what that path lacks against the synchronizer's. The
+grade's hand-off script (``grade/flow/handoff.tcl``) raises the arc by that
+shortfall as well, found for rising and falling inputs apart, and the grade's
+guard band is 0.8 ps. The read-back then passed 58 of 58; the LEF and pin
+order equal release 1.1's committed ones byte for byte.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/oqb_1ghz.toml`` on this layout (built at 4a8427e),
+with views written before the last hand-off fix (the shortfall taken for
+rising and falling inputs apart): 29 checks passed, and only ``record`` failed, since
+``runs/signoff.csv`` had no row for the grade yet (frozen, antenna, levels
+and faults not applicable). The bench ran every run of release 1.1 at
+1,000 ps:
+
+.. code-block:: text
+
+   figures: bench_egress_payload_gbps=60 bench_fill_port_rates=7 bench_grant_latency_max=3 bench_cycles=2918 bench_prefill_fill_port_rates=7 synth_cells=48078 die_area_um2=35279 core_area_um2=33674 cell_area_um2=9330.6 wire_length_um=5.2621e+05 power_mw=80.323 period_ns=1 setup_slack_ns=0.002585 ...
+
+Power at TT on the workload at 1,000 ps was 80.32 mW (release 1.1: 73.90 mW
+at 1,176 ps), of which 63.86 mW in the banks and 1.561 mW leakage (release
+1.1: 1.556 mW). Static IR drop 1.13% (7.9 mV), against the limit of 2%.
+Clock: mean arrival 262.6 ps at SS in function, port registers within
+37.8 ps of the mean (limit 50 ps), skew 52.8 ps, clock slew 29.0 ps.
+Mutants 29 of 30, and 18 of 20 in control logic.
+
+CI
+--
+
+``.ci/run`` on a clean clone of d1ca11e with an empty ``HOME`` passed 18 of
+18 steps in 1,366 s, with the whole sign-off above sharing the machine:
+the sign-off command on the sources 507 s, the grade's flow through placement
+185 s, its early sign-off 404 s and its equivalence 26 s.

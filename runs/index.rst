@@ -135,3 +135,12 @@ that touch the SRAM rest on its typical-only timing view and are estimates.
      - 0
      - 0
      - 9,353 before the ECO
+   * - :doc:`014 <014_grade_closed>`
+     - 4a8427e to d1ca11e
+     - 1 GHz grade closed: LVT delay cells and a 3 ps margin in the ECO; whole sign-off fails only the record, read-back 58 of 58
+     - +2.6
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 9,331
