@@ -17,6 +17,24 @@ oqb,setup_slack_ns,0.088129
 oqb,synth_cells,48122
 oqb,timed_endpoints,67353
 oqb,wire_length_um,545455
+oqb-1ghz,bench_cycles,2918
+oqb-1ghz,bench_egress_payload_gbps,60
+oqb-1ghz,bench_fill_port_rates,7
+oqb-1ghz,bench_grant_latency_max,3
+oqb-1ghz,bench_prefill_fill_port_rates,7
+oqb-1ghz,cell_area_um2,9330.57
+oqb-1ghz,core_area_um2,33673.5
+oqb-1ghz,die_area_um2,35278.9
+oqb-1ghz,excepted_endpoints,6
+oqb-1ghz,exceptions,5
+oqb-1ghz,hold_slack_ns,0.003553
+oqb-1ghz,max_delays_ns,2
+oqb-1ghz,period_ns,1
+oqb-1ghz,power_mw,80.3234
+oqb-1ghz,setup_slack_ns,0.002585
+oqb-1ghz,synth_cells,48078
+oqb-1ghz,timed_endpoints,67354
+oqb-1ghz,wire_length_um,526206
 oqb-eco,bench_cycles,2918
 oqb-eco,bench_egress_payload_gbps,51.02
 oqb-eco,bench_fill_port_rates,7
