@@ -144,3 +144,12 @@ that touch the SRAM rest on its typical-only timing view and are estimates.
      - 0
      - 0
      - 9,331
+   * - :doc:`015 <015_release_2_0>`
+     - d1ca11e
+     - Release 2.0, the grade's part: whole sign-off from a clean build, SIGNOFF PASS; read-backs 58 of 58
+     - +2.6
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 9,331

@@ -5,8 +5,8 @@
 pool of twelve single-port 256x64 SRAM banks, linked into one queue per
 ingress row, and read out round-robin to the egress port at one 64-byte cell
 every eight cycles. The block is closed flat in ASAP7 on RVT and LVT cells
-only (no SLVT) at 850 MHz, and the chip has sixteen copies of it, one per
-egress column.
+only (no SLVT) at 850 MHz, and as release 2.0 at 1 GHz for the chip's faster
+bin; the chip has sixteen copies of it, one per egress column.
 
 ![Routed layout: twelve banks in two rows of facing pairs, row capture along the top edge, egress at the bottom](doc/images/layout.png)
 
@@ -14,7 +14,30 @@ The picture is drawn by `make readme-picture` from the routed layout of
 release 1.0 (run 010), with the cells coloured by the unit that they belong
 to. Repair buffers are drawn under the units, so pink shows only where no
 unit's cells lie. [The picture of release 1.1](doc/images/layout_1_1.png)
-adds the ECO's cells in green.
+adds the ECO's cells in green, and [the picture of release
+2.0](doc/images/layout_2_0.png) shows the 1 GHz grade's own layout (run 014).
+
+**Release 2.0, the 1 GHz grade.** Release 2.0 is release 1.1's function
+closed again as a new layout at 1,000 ps for the chip's faster bin, in the
+same outline and with the same pins and supply straps, so that the chip takes
+a new GDS, netlist, SPEF and Liberty and keeps release 1.1's LEF and pin order
+(Design plan, Release 2.0: the 1 GHz grade). No RTL, testbench or limit
+changed. The grade lives in `grade/` and is built by the project's make rules
+into `build/1ghz` (`make GRADE=1ghz TARGET`); releases 1.0 and 1.1 read none
+of its files, and `make check-stage-inputs` shows their stage inputs
+unchanged. The grade closed in run 014 (setup +2.6 ps at SS, hold +3.6 ps at
+FF), where the whole sign-off of `signoff/oqb_1ghz.toml` passed every check
+but the record, which had no row for the grade yet. Its release run 015 built
+it from a clean checkout of commit d1ca11e into an empty `build/`:
+`make signoff-grade SIGNOFF_ARGS=--record` ended in SIGNOFF PASS (29 checks
+passed; frozen, antenna, levels, faults and record not applicable) and the
+own checks passed; `signoff run signoff/oqb_1ghz.toml --release --out
+build/signoff/oqb-1ghz-release` then ended in SIGNOFF PASS with nothing open
+(30 checks passed, the record among them); the grade's views read back 58 of
+58, built and committed. Releases 1.0 and 1.1 were not signed off again on
+d1ca11e: the three configurations did not fit into one session, so the
+grade's ran first, and theirs is still to run (Open items). Later commits
+change only documents and the record.
 
 **Release 1.1.** Release 1.1 adds control opcode 3, "Set every cap"
 (Interface specification, Release 1.1). It is a functional ECO on release
@@ -41,6 +64,18 @@ checks passed. `signoff run signoff/oqb.toml --release` then ended in
 SIGNOFF PASS with nothing open (31 checks passed). Release 1.1 issues release
 1.0's Liberty views again from its unchanged layout, with the hand-off fix
 below (Hand-off views).
+
+### Changes from release 1.1 (release 2.0)
+
+| Area | Release 2.0, the 1 GHz grade |
+| --- | --- |
+| Clock | 1,000 ps in function (release 1.1: 1,176 ps); scan shift at 100 MHz as before |
+| Function, testbench, limits | Release 1.1's, unchanged; the bench runs every release 1.1 run at 1,000 ps |
+| Layout | New synthesis at 1,000 ps and a new layout in release 1.1's outline, with its pins and M9 straps |
+| Clock tree | LVT buffers, clock mux and clock gates: mean arrival 262.6 ps at SS (release 1.1: 352.8 ps), eight levels (ten) |
+| Row inputs | Hold repaired only in the ECO on the extracted routes, with LVT delay cells and a 3 ps margin; least window 27.4 ps (release 1.1 at 1,000 ps: -18.6 ps) |
+| Grants | Each grant register and its output inverter held by a placement region under its pin |
+| Views | New GDS, netlist, SPEF and Liberty (guard band 0.8 ps); LEF and pin order equal release 1.1's |
 
 ### Changes from release 1.0
 
@@ -79,6 +114,34 @@ stand in run 010 and were met again in run 011 with the same figures.
 | Planted faults | every serious case of the reviews fails a test | 5 of 5 in release 1.1's logic; 8 of 8 in release 1.0 | 011, 0e91a62 |
 | ECO | start cells kept, bounds of the Design plan (ECO targets) | 0 moved, 0 resized, 295 removed, 265 added, 880 nets rerouted | 011, 0e91a62 |
 
+### Targets of the 1 GHz grade
+
+Release 2.0 against the same limits, beside release 1.1's figures. The grade's
+figures are those of its release run 015 (sign-off at d1ca11e), which equal
+run 014's; the CI time is from run 014.
+
+| Target | Specification | Release 1.1 (run 011, 0e91a62) | Release 2.0 (run 015, d1ca11e) |
+| --- | --- | --- | --- |
+| Clock | 850 MHz; the grade 1 GHz (1.000 ns) | 1.176 ns, setup +80.7 ps at SS | 1.000 ns, setup +2.6 ps at SS (goal `period_ns` at most 1.0 met) |
+| Setup at SS | met, 35 ps uncertainty, 5% OCV | +80.7 ps (function), +1,113 ps (shift) | +2.6 ps (function), +1,149.8 ps (shift) |
+| Hold at SS and FF | met, 8 ps uncertainty | +20.0 / +8.5 ps (function), +9.4 ps at FF (shift) | +23.9 / +3.6 ps (function), +4.4 ps at FF (shift) |
+| Row inputs | 765 ps input delay | met | met on all 1,104 row-input endpoints; least setup +4.0 ps, least hold +4.1 ps |
+| Grants | 765 ps output delay | met | met, +42.8 ps at SS |
+| Egress | 530 ps output, 470 ps on `eg_ready` | met | met, +82.3 ps at SS |
+| Request pin to grant pin | at most 4 cycles | 3 cycles | 3 cycles |
+| Egress payload rate | at least 50 Gb/s | 51.02 Gb/s | 60 Gb/s |
+| Fill rate | seven port rates, empty and after a prefill | 7.00 and 7.00 | 7 and 7 |
+| Size | about 48,000 cells | 47,991 cells | 48,090 cells (48,078 standard cells and 12 banks) |
+| Outline | release 1.0's | 230.04 x 153.36 um | 230.04 x 153.36 um; LEF and pin order equal release 1.1's |
+| Routing layers | signals M1 to M7 | no signal above M7; no violation | no signal above M7; no violation |
+| Static IR drop | at most 2% per rail | 0.94% at 73.90 mW | 1.13% at 80.32 mW |
+| Leakage at TT | reported | 1.556 mW | 1.561 mW |
+| Threshold voltages | no SLVT; RVT at least 30% | RVT 99.7% of 58,237 | RVT 92.3% of 57,341 |
+| Hold cells | reported | 3,781 (release 1.0), RVT | 2,553: 1,201 RVT before the ECO, 1,352 LVT in the ECO |
+| Scan | eight chains within 10% | eight of 1,629, shifted | eight of 1,629, shifted |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 29 of 30, 18 of 20 |
+| CI | near 20 minutes | 1,308 s | 1,366 s, with a sign-off run sharing the machine |
+
 ## Hand-off views
 
 `make handoff` builds release 1.0's views from its final database into
@@ -90,6 +153,16 @@ sign-off run of each release builds its views again and compares them with
 the committed ones. Release 1.1's LEF and pin order are compared with
 release 1.0's, and are equal, so chip integration takes a new GDS, netlist,
 SPEF and Liberty and keeps the LEF and the pin order.
+
+The 1 GHz grade's views are built by `make GRADE=1ghz handoff` into
+`build/1ghz/handoff` from the grade's final database and constraints. Its
+Liberty views are committed under [grade/views/](grade/views), with copies of
+its LEF and pin order, and every sign-off run of the grade compares its LEF
+and pin order with release 1.1's committed ones in `eco/views`, which they
+equal. `make GRADE=1ghz handoff-readback` and
+`make GRADE=1ghz handoff-readback-committed` read the grade's views back;
+in run 015 both passed 58 of 58 items, with no arc optimistic and none more
+than 6.64 ps pessimistic.
 
 `make handoff-readback-all` reads every view of both releases back, built
 and committed, with the kind of tool that takes it at the top level. The
@@ -104,19 +177,20 @@ it.
 | View | File | Committed |
 | --- | --- | --- |
 | Layout, SRAMs as empty cells | `oqb.gds` | no |
-| Abstract | `oqb.lef` | `views/`, `eco/views/` |
-| Timing models at SS, TT and FF, function and scan shift | `oqb_func_SS.lib` and so on | `views/`, `eco/views/` |
+| Abstract | `oqb.lef` | `views/`, `eco/views/`, `grade/views/` |
+| Timing models at SS, TT and FF, function and scan shift | `oqb_func_SS.lib` and so on | `views/`, `eco/views/`, `grade/views/` |
 | Final netlist | `oqb.v` | no |
 | Parasitics (one set of extraction rules for every corner) | `oqb.spef` | no |
 | Constraints by mode | `oqb_func.sdc`, `oqb_shift.sdc` | no |
-| Pin order | `oqb_pins.txt` | `views/`, `eco/views/` |
+| Pin order | `oqb_pins.txt` | `views/`, `eco/views/`, `grade/views/` |
 
 ## Using the repository
 
 The tools the project needs are the sign-off command `signoff` (installed on
-the build machine, configured in `signoff/oqb.toml` for release 1.0 and in
-`signoff/oqb_eco.toml` for release 1.1, both with the specification's limits
-in `signoff/oqb.limits.toml`), and the synthesis, layout, simulation and
+the build machine, configured in `signoff/oqb.toml` for release 1.0, in
+`signoff/oqb_eco.toml` for release 1.1 and in `signoff/oqb_1ghz.toml` for
+release 2.0, all with the specification's limits in
+`signoff/oqb.limits.toml`), and the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), with their
 versions. Open tools (Verilator, OpenROAD, OpenSTA, KLayout, rumur, and Z3
 for the ECO's cone search) do the rest.
@@ -124,14 +198,18 @@ for the ECO's cone search) do the rest.
 The test command is `make ci`. It runs both releases' reference model tests,
 the two-column testbench, the counter testbench, the sign-off command on the
 sources (`lock`, `design` and `bench` on release 1.0, and with `coverage` and
-`mutants` on release 1.1, which holds the only RTL that changes), the flow
-through placement, the floorplan, Vt, scan and reset checks with their
-self-tests, equivalence of the placed netlist with the RTL, and the early
-sign-off on the placed design. It prints the time of each step. On a clean
-checkout of 0e91a62 with an empty `HOME` it passed 16 of 16 steps in
-1,308 s, with the release build of run 011 sharing the machine. The sign-off
-command on the sources (504 s) and the early sign-off (387 s) take two thirds
-of it.
+`mutants` on release 1.1, which holds the only RTL that changes), the check
+that releases 1.0 and 1.1's stage inputs are unchanged with its self-test,
+and the 1 GHz grade's flow through placement with its floorplan, Vt, scan and
+reset checks, their self-tests, equivalence of the placed netlist with
+release 1.1's patched RTL, and its early sign-off. It prints the time of each
+step. Release 1.0's placement, equivalence and early sign-off moved out of CI
+to make room for the grade's: release 1.0's layout is frozen, its stage inputs
+cannot change unseen, and `make signoff` still runs all of its checks. On a
+clean checkout of d1ca11e with an empty `HOME` it passed 18 of 18 steps in
+1,366 s, with a whole sign-off run of the grade sharing the machine. The
+sign-off command on the sources (507 s) and the grade's early sign-off
+(404 s) take two thirds of it.
 
 | Command | What it does |
 | --- | --- |
@@ -148,7 +226,11 @@ of it.
 | `make eco-bench` | Release 1.1's testbench runs |
 | `make eco-handoff` | Release 1.1's hand-off views in `build/eco/handoff` |
 | `make handoff-readback-all` | Every hand-off view of both releases read back, built and committed |
-| `make signoff` | Both releases: the flow, the ECO, the hand-off views, the sign-off command on `signoff/oqb.toml` and then on `signoff/oqb_eco.toml`, and the project's own checks on both layouts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make GRADE=1ghz gds` | The 1 GHz grade's flow into `build/1ghz` (any target takes `GRADE=1ghz`, or `make grade-TARGET`) |
+| `make GRADE=1ghz path-classes` | The grade's failing endpoints by class, each class's margin and the row inputs' window |
+| `make check-stage-inputs` | Releases 1.0 and 1.1's stage inputs against their record `flow/stage_inputs.txt` |
+| `make signoff` | All three releases, one after the other: the flow, the ECO, the hand-off views, the sign-off command on `signoff/oqb.toml`, `signoff/oqb_eco.toml` and `signoff/oqb_1ghz.toml`, and the project's own checks on each layout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff-grade` | The 1 GHz grade alone: its flow, views, sign-off and own checks |
 
 `build/` is where every result goes; it may be a link to a larger disk.
 
@@ -163,7 +245,36 @@ of it.
 
 ## Open items
 
-Nothing is listed in `signoff/pending` or `tb/pending`. These limits stand:
+Nothing is listed in `signoff/pending`, and there is no `tb/pending` (the
+testbench is locked for release 2.0 with a pending list of its own that the
+project does not copy). These limits stand:
+
+- Release 2.0's release run covered the grade only (run 015). `make signoff`
+  on d1ca11e still has to run for releases 1.0 and 1.1, whose stage inputs
+  are those of 0e91a62 (`make check-stage-inputs`); until then their last
+  sign-off is run 011's.
+- The grade meets setup at SS by 2.6 ps, on the row inputs, whose hold the ECO
+  repairs to a 3 ps margin at FF on the flow's own extraction; the least
+  window is 27.4 ps. A change to the tree or the extraction that moves the
+  two timers apart by more than that would need the ECO's margin set again.
+- The grade's port registers lie within 37.8 ps of the mean clock arrival at
+  SS, inside the limit of 50 ps (5% of the period) but above release 1.1's
+  15.4 ps. The port clock settings are release 1.0's, unchanged for the
+  LVT tree.
+- The grade's configuration lists no planted fault, so its faults check is
+  not applicable. The period goal was seen to fail on release 1.1's layout
+  judged at the default period (runs 012 and 013), not by a fault of the
+  configuration.
+- The grade's make rules restate two of the project's rules (the ECO's and
+  the hand-off's constraints), and make warns that the ECO recipe is
+  replaced on every call with `GRADE=1ghz`.
+- The grade's Liberty views carry a guard band of 0.8 ps, and the least
+  pessimistic arc is 0.09 ps above the block's own timing (shift, SS). The
+  reset's setup arcs are raised by a shortfall that the hand-off script
+  measures on the grade's netlist, where the reset's worst path ends inside
+  the reset bypass mux.
+- The four-state testbench runs (`make bench-sim`) and the long counter run
+  (`make counters-long`) were not run for the grade.
 
 - The SRAM macro has a typical timing view only, so every path through it is
   an estimate with a 10% derate, and it has no layout, so the GDS holds it as
