@@ -27,3 +27,10 @@ override LAYOUT_SDC_FILES := $(SDC_FILES)
 
 # the own checks read release 1.1's sources too
 override CHECK_RTL_FILES := $(RTL_FILES)
+
+# the testbench runs: release 1.1's runs, on its patched sources and bench, at
+# the grade's period from its design file (make GRADE=1ghz bench, bench-sim,
+# counters, counters-long, columns, columns-sim)
+override BENCH_DESIGN := grade/design.json
+override BENCH_PERIOD := $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("grade/design.json"))["clocks"] if c["port"] == "clk"][0])')
+override BENCH_RUNS = $(ECO_BENCH_RUNS)
