@@ -386,7 +386,8 @@ the check or run that covers it.
      - The grade in ``grade/`` with its own settings and scripts, built by
        the project's rules into ``build/1ghz``.
      - ``make check-stage-inputs`` in CI, with its self-test on a changed
-       setting and a changed script.
+       setting and a changed script; releases 1.0 and 1.1 signed off again
+       on the grade's commit with every recorded figure equal (run 016).
    * - G4
      - A grant register away from its pin spends the output budget.
      - Minor

@@ -14,7 +14,9 @@ release run: the whole sign-off from a clean checkout of commit 62845b7, the
 release bars, and the hand-off build of the views and their read-back.
 Run 011 is release 1.1's, which adds control opcode 3 by a functional ECO on
 release 1.0's layout and issues release 1.0's Liberty views again with the
-fixes below. Runs 013 and 014 are the 1 GHz grade's (release 2.0).
+fixes below. Runs 013 and 014 are the 1 GHz grade's (release 2.0), and runs 015 and 016
+its release run on commit d1ca11e, for the grade and for releases 1.0 and
+1.1.
 
 Placement
 ---------

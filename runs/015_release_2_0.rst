@@ -5,8 +5,8 @@ The grade's part of release 2.0's release run, from a clean checkout of
 d1ca11e into an empty ``build/`` (a link to an empty folder), with an empty
 ``HOME``, at the project's pinned thread counts. The three configurations did
 not fit into one session with the grade's closure, so the grade's ran first;
-releases 1.0 and 1.1 are to be signed off on the same commit in a later
-session (README, Open items).
+releases 1.0 and 1.1 were signed off on the same commit in a later
+session (run 016).
 
 Commands:
 

@@ -153,3 +153,12 @@ that touch the SRAM rest on its typical-only timing view and are estimates.
      - 0
      - 0
      - 9,331
+   * - :doc:`016 <016_release_2_0_releases_1_0_1_1>`
+     - d1ca11e; c95d2cb for the grade's bench runs
+     - Release 2.0, releases 1.0 and 1.1: whole sign-off from a clean build, SIGNOFF PASS for both, figures equal to run 011's; the grade's bench runs at 1,000 ps through make
+     - +88.1 and +80.7
+     - 0
+     - +7.0 and +8.5
+     - 0
+     - 0
+     - 9,461 and 9,456

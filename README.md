@@ -34,10 +34,18 @@ passed; frozen, antenna, levels, faults and record not applicable) and the
 own checks passed; `signoff run signoff/oqb_1ghz.toml --release --out
 build/signoff/oqb-1ghz-release` then ended in SIGNOFF PASS with nothing open
 (30 checks passed, the record among them); the grade's views read back 58 of
-58, built and committed. Releases 1.0 and 1.1 were not signed off again on
-d1ca11e: the three configurations did not fit into one session, so the
-grade's ran first, and theirs is still to run (Open items). Later commits
-change only documents and the record.
+58, built and committed. The three configurations did not fit into one
+session, so the grade's ran first, and releases 1.0 and 1.1 followed on the
+same commit in run 016: from a clean checkout of d1ca11e into an empty
+`build/`, their build equalled run 011's byte for byte, and the steps of
+`make signoff SIGNOFF_ARGS=--record` for them ended in SIGNOFF PASS for
+release 1.0 (30 checks passed; frozen, antenna, levels and record not
+applicable) and for release 1.1 (31 passed; antenna, levels and record not
+applicable), with the own checks passed on both layouts and every recorded
+figure equal to run 011's. Release 2.0's build inputs are those of d1ca11e;
+later commits change only documents, the record and, in c95d2cb, the grade's
+make settings for its testbench runs, which now run release 1.1's bench runs
+at 1,000 ps outside the sign-off command too (all passed, run 016).
 
 **Release 1.1.** Release 1.1 adds control opcode 3, "Set every cap"
 (Interface specification, Release 1.1). It is a functional ECO on release
@@ -91,7 +99,9 @@ below (Hand-off views).
 ## Targets
 
 Figures of release 1.1 from run 011 (sign-off at 0e91a62). Release 1.0's
-stand in run 010 and were met again in run 011 with the same figures.
+stand in run 010 and were met again in run 011 with the same figures. Run 016
+signed off both releases again on d1ca11e, release 2.0's commit, with every
+recorded figure equal.
 
 | Target | Specification | Measured (release 1.1) | Run, commit |
 | --- | --- | --- | --- |
@@ -213,7 +223,7 @@ sign-off command on the sources (507 s) and the grade's early sign-off
 
 | Command | What it does |
 | --- | --- |
-| `make bench` | Testbench runs in Verilator (`make bench-sim` in four states) |
+| `make bench` | Testbench runs in Verilator (`make bench-sim` in four states); with `GRADE=1ghz`, release 1.1's runs at 1,000 ps, as are the counter and two-column runs |
 | `make counters` | Counters carried past 2^16 events and read back (`make counters-long`: past 2^24, about an hour) |
 | `make columns` | Two blocks on shared rows in Verilator (`make columns-sim` in four states) |
 | `make model` | The two Murphi models (outside CI) |
@@ -223,7 +233,7 @@ sign-off command on the sources (507 s) and the grade's early sign-off
 | `make handoff` | The hand-off views in `build/handoff` (`make handoff-views` copies them to `views/`) |
 | `make handoff-readback` | Every hand-off view read back |
 | `make eco-layout` | Release 1.1: the patched copy (`eco-src`), its synthesis, the cone search (`eco-cones`) and the ECO on release 1.0's database |
-| `make eco-bench` | Release 1.1's testbench runs |
+| `make eco-bench` | Release 1.1's testbench runs (in four states: `make bench-sim` with release 1.1's design file and runs, as in run 016) |
 | `make eco-handoff` | Release 1.1's hand-off views in `build/eco/handoff` |
 | `make handoff-readback-all` | Every hand-off view of both releases read back, built and committed |
 | `make GRADE=1ghz gds` | The 1 GHz grade's flow into `build/1ghz` (any target takes `GRADE=1ghz`, or `make grade-TARGET`) |
@@ -249,10 +259,6 @@ Nothing is listed in `signoff/pending`, and there is no `tb/pending` (the
 testbench is locked for release 2.0 with a pending list of its own that the
 project does not copy). These limits stand:
 
-- Release 2.0's release run covered the grade only (run 015). `make signoff`
-  on d1ca11e still has to run for releases 1.0 and 1.1, whose stage inputs
-  are those of 0e91a62 (`make check-stage-inputs`); until then their last
-  sign-off is run 011's.
 - The grade meets setup at SS by 2.6 ps, on the row inputs, whose hold the ECO
   repairs to a 3 ps margin at FF on the flow's own extraction; the least
   window is 27.4 ps. A change to the tree or the extraction that moves the
@@ -273,8 +279,6 @@ project does not copy). These limits stand:
   reset's setup arcs are raised by a shortfall that the hand-off script
   measures on the grade's netlist, where the reset's worst path ends inside
   the reset bypass mux.
-- The four-state testbench runs (`make bench-sim`) and the long counter run
-  (`make counters-long`) were not run for the grade.
 
 - The SRAM macro has a typical timing view only, so every path through it is
   an estimate with a 10% derate, and it has no layout, so the GDS holds it as
@@ -306,5 +310,3 @@ project does not copy). These limits stand:
 - The worst row input still carries about 150 to 175 ps of hold delay cells
   at SS, placed by hold repair after the tree on the placement estimate, and
   differs by 15 ps between two grid variants (run 009).
-- The four-state testbench runs (`make bench-sim`) were not run for
-  release 1.1.
