@@ -105,6 +105,14 @@ runs given on the command line):
 
 All twelve passed.
 
+CI
+--
+
+``.ci/run`` on a clean clone of c95d2cb with an empty ``HOME`` passed 18 of
+18 steps in 1,273 s, with nothing else running. The sign-off command on the
+sources took 469 s, the grade's early sign-off 395 s and its flow through
+placement 160 s.
+
 Not run
 -------
 

@@ -217,9 +217,10 @@ step. Release 1.0's placement, equivalence and early sign-off moved out of CI
 to make room for the grade's: release 1.0's layout is frozen, its stage inputs
 cannot change unseen, and `make signoff` still runs all of its checks. On a
 clean checkout of d1ca11e with an empty `HOME` it passed 18 of 18 steps in
-1,366 s, with a whole sign-off run of the grade sharing the machine. The
-sign-off command on the sources (507 s) and the grade's early sign-off
-(404 s) take two thirds of it.
+1,366 s, with a whole sign-off run of the grade sharing the machine, and on
+c95d2cb in 1,273 s with the machine to itself (run 016). The sign-off command
+on the sources (469 s) and the grade's early sign-off (395 s) take two thirds
+of it.
 
 | Command | What it does |
 | --- | --- |
