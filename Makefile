@@ -20,6 +20,15 @@ endif
 include grade/grade.mk
 endif
 
+# make LP=1 TARGET builds release 1.2, the power revision, into build/lp
+LP ?=
+ifneq ($(LP),)
+ifneq ($(GRADE),)
+$(error GRADE and LP name two releases)
+endif
+include lp/lp.mk
+endif
+
 include tools/tools.mk
 include flow/frontend.mk
 include flow/layout.mk
@@ -35,6 +44,9 @@ include checks/checks.mk
 include flow/stage_inputs.mk
 ifneq ($(GRADE),)
 include grade/stages.mk
+endif
+ifneq ($(LP),)
+include lp/stages.mk
 endif
 
 # reference model, of release 1.0 and of release 1.1
@@ -63,6 +75,10 @@ check-scan-placed: $(LAYOUT_DIR)/3_place.v
 # any target for the 1 GHz grade: make grade-TARGET is make GRADE=1ghz TARGET
 grade-%:
 	$(MAKE) --no-print-directory GRADE=1ghz $*
+
+# and for release 1.2: make lp-TARGET is make LP=1 TARGET
+lp-%:
+	$(MAKE) --no-print-directory LP=1 $*
 
 # Every landing: sources and benches of releases 1.0 and 1.1, the stage inputs
 # of both releases held to their record, and the 1 GHz grade's flow through
