@@ -3,6 +3,8 @@
 
 .PHONY: lp-src
 
+include lp/proof.mk
+
 # The copy is remade on every call from release 1.1's patched copy, and a file
 # is replaced only where its content changed, as for release 1.1.
 lp-src: eco-src
@@ -89,3 +91,10 @@ BACKEND_ENV += SRAM_CLOCK_GATE_DELAY=$(SRAM_CLOCK_GATE_DELAY)
 RECOVER_POWER_PATHS := 100
 DONT_USE_CELLS += $(RVT_FLOPS)
 BACKEND_ENV += RECOVER_POWER_PATHS=$(RECOVER_POWER_PATHS)
+
+# ---- hand-off ----
+
+# release 1.2's views are committed in lp/views (make LP=1 handoff-views);
+# they follow the grade's hand-off script, which release 1.2 runs
+HANDOFF_COMMITTED_DIR := lp/views
+$(HANDOFF_PHYSICAL) $(HANDOFF_SDCS) $(HANDOFF_LIBS): grade/flow/handoff.tcl

@@ -1,7 +1,7 @@
 # release 1.2: release 1.1's function with clock gates and spare cells, a new
 # layout in release 1.1's outline with its pins and supply straps, at the
 # specification's period
-include = ["signoff/oqb.limits.toml"]
+include = ["signoff/oqb.limits.toml", "signoff/lp_faults.toml"]
 name = "oqb-lp"
 design = "lp/design.json"
 
