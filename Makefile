@@ -41,6 +41,7 @@ include model/model.mk
 include eco/eco.mk
 include checks/own.mk
 include checks/checks.mk
+include checks/power.mk
 include checks/spare.mk
 include flow/stage_inputs.mk
 ifneq ($(GRADE),)

@@ -162,3 +162,12 @@ that touch the SRAM rest on its typical-only timing view and are estimates.
      - 0
      - 0
      - 9,461 and 9,456
+   * - :doc:`017 <017_power_breakdown>`
+     - 2c381a1 (no design change)
+     - Release 1.1's power by group and unit over the workload (73.90 mW) and its burst, cycles 48 to 408 (80.38 mW, IR drop 0.98% VDD, 1.28% VSS)
+     - +80.7
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 9,456
