@@ -1,12 +1,14 @@
 BUILD := build
 SIGNOFF_CONFIG := signoff/oqb.toml
 ECO_SIGNOFF_CONFIG := signoff/oqb_eco.toml
+LP_SIGNOFF_CONFIG := signoff/oqb_lp.toml
 
 # the installed flow, which holds the kit
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all ci ci-signoff early model-test check-vt-placed check-scan-placed signoff signoff-grade own-checks readme-picture
+.PHONY: all ci ci-signoff early model-test check-vt-placed check-scan-placed signoff signoff-grade signoff-lp own-checks \
+	readme-picture
 .DELETE_ON_ERROR:
 
 all: gds
@@ -56,12 +58,14 @@ model-test: eco-src
 	python3 -m pytest -q model
 	python3 -m pytest -q $(ECO_SRC)/model
 
-# Sign-off subsets that need only the sources and the variant platform. Coverage
-# and mutants run on release 1.1, which holds the only RTL that changes.
+# Sign-off subsets that need only the sources and the variant platform.
+# Coverage and mutants run on release 1.2, whose RTL is the one that changes.
 ci-signoff: $(PLATFORM_MANIFEST) eco-src
+	$(MAKE) --no-print-directory LP=1 lp-src platform
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_eco || status=1; \
+	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_lp || status=1; \
 	exit $$status
 
 # constraints and taps on the placed design
@@ -82,16 +86,17 @@ grade-%:
 lp-%:
 	$(MAKE) --no-print-directory LP=1 $*
 
-# Every landing: sources and benches of releases 1.0 and 1.1, the stage inputs
-# of both releases held to their record, and the 1 GHz grade's flow through
-# placement with its equivalence, early sign-off and own checks. Release
-# 1.0's placement, equivalence and early sign-off are left to make signoff:
-# its stage inputs cannot change unseen, and the grade is the layout that
-# changes.
+# Every landing: sources and benches of releases 1.0, 1.1 and 1.2, the stage
+# inputs of releases 1.0, 1.1 and 2.0 held to their record, and release 1.2's
+# flow through placement with its equivalence (against its own sources and
+# against release 1.1's), early sign-off and own checks. The grade's placement,
+# equivalence and early sign-off are left to make signoff, as release 1.0's
+# are: their stage inputs cannot change unseen, and release 1.2 is the layout
+# that changes.
 CI_STEPS := model-test columns columns-sim counters ci-signoff check-stage-inputs check-stage-inputs-selftest \
-	grade-place grade-check-floorplan check-floorplan-selftest grade-check-vt-placed check-vt-selftest \
-	grade-equivalence grade-early grade-check-scan-placed grade-check-scan-selftest grade-check-reset-x \
-	grade-check-reset-x-selftest
+	lp-place lp-check-floorplan check-floorplan-selftest lp-check-vt-placed check-vt-selftest \
+	lp-equivalence lp-rtl-equivalence lp-early lp-check-scan-placed lp-check-scan-selftest lp-check-reset-x \
+	lp-check-reset-x-selftest lp-check-spare-placed check-spare-selftest
 
 ci:
 	@passed=0; failed=0; begin=$$(date +%s); \
@@ -104,8 +109,9 @@ ci:
 	echo "ci: $$passed passed, $$failed failed in $$(($$(date +%s) - begin)) s"; \
 	test $$failed -eq 0
 
-# the routed layout's own checks, beside the sign-off command
-OWN_CHECKS := check-floorplan check-vt check-scan check-reset-x
+# the routed layout's own checks, beside the sign-off command; release 1.2
+# adds its spare cells
+OWN_CHECKS := check-floorplan check-vt check-scan check-reset-x $(if $(LP),check-spare)
 
 own-checks: final
 	@failed=0; \
@@ -119,8 +125,8 @@ own-checks: final
 SIGNOFF_ARGS ?=
 
 # Release 1.0 first, then the ECO of release 1.1 on its database, then the
-# 1 GHz grade (release 2.0); one sign-off run at a time, because two together
-# exceed the machine's memory.
+# 1 GHz grade (release 2.0) and the power revision (release 1.2); one sign-off
+# run at a time, because two together exceed the machine's memory.
 signoff: gds handoff $(SYNTH_DIR)/$(DESIGN_TOP).v eco-gds eco-handoff $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
@@ -128,6 +134,7 @@ signoff: gds handoff $(SYNTH_DIR)/$(DESIGN_TOP).v eco-gds eco-handoff $(ECO_SYNT
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
+	$(MAKE) --no-print-directory signoff-lp || status=1; \
 	exit $$status
 
 # the 1 GHz grade alone: its layout, views and synthesis, its sign-off run and
@@ -139,6 +146,16 @@ signoff-grade:
 	@status=0; \
 	signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory GRADE=1ghz own-checks || status=1; \
+	exit $$status
+
+# release 1.2 alone: its layout, views and synthesis, its sign-off run and its
+# own checks, the spare cells' among them
+
+signoff-lp:
+	$(MAKE) --no-print-directory LP=1 gds handoff synth
+	@status=0; \
+	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory LP=1 own-checks || status=1; \
 	exit $$status
 
 # the README's pictures of the three releases, drawn from the routed layouts

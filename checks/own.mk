@@ -48,11 +48,12 @@ check-reset-x: $(LVT_MODELS)
 		--work $(CHECKS_DIR)/reset_x
 
 # the egress stream register without reset in the RTL, and eg_valid's flop without one in the netlist
-RESET_X_SELFTEST_RTL := $(patsubst rtl/oqb_egress.sv,$(CHECKS_DIR)/selftest/rtl/oqb_egress.sv,$(CHECK_RTL_FILES))
+RESET_X_SELFTEST_SOURCE ?= rtl/oqb_egress.sv
+RESET_X_SELFTEST_RTL := $(patsubst $(RESET_X_SELFTEST_SOURCE),$(CHECKS_DIR)/selftest/rtl/oqb_egress.sv,$(CHECK_RTL_FILES))
 RESET_X_SELFTEST_NETLIST := $(CHECKS_DIR)/selftest/netlist/oqb.v
 
 check-reset-x-selftest: $(LVT_MODELS)
-	@python3 tests/cases/reset_x/drop_reset.py rtl/oqb_egress.sv $(CHECKS_DIR)/selftest/rtl/oqb_egress.sv \
+	@python3 tests/cases/reset_x/drop_reset.py $(RESET_X_SELFTEST_SOURCE) $(CHECKS_DIR)/selftest/rtl/oqb_egress.sv \
 		|| { echo "FAIL reset_x selftest: no RTL case"; exit 1; }
 	@if $(RESET_X_CHECK) --rtl $(RESET_X_SELFTEST_RTL) --work $(CHECKS_DIR)/selftest/reset_x_rtl; then \
 		echo "FAIL reset_x selftest: the RTL case passed"; exit 1; \

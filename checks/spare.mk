@@ -15,16 +15,20 @@ SPARE_CLOCK_TOLERANCE ?= 5
 # of their instances.
 SPARE_CASE_SHARE := 78 90
 
-SPARE_DEF ?= $(LAYOUT_DIR)/3_place.def
+SPARE_DEF ?= $(LAYOUT_DIR)/final.def
 SPARE_CHECK = python3 checks/spare_cells.py \
 	--lef $$(sed -n 's/^PLATFORM_\(TECH_LEF\|CELL_LEFS\|MACRO_LEFS\) := //p' $(PLATFORM_MANIFEST)) \
 	--cells $(SPARE_CELLS) --reach $(SPARE_REACH) --halo $(MACRO_HALO_X) $(MACRO_HALO_Y) \
 	--cluster-span $(SPARE_CLUSTER_SPAN) --clock-tolerance $(SPARE_CLOCK_TOLERANCE)
 
-.PHONY: check-spare check-spare-selftest
+.PHONY: check-spare check-spare-placed check-spare-selftest
 
+# the routed layout, or the placed one before the clock tree
 check-spare: $(SPARE_DEF) $(PLATFORM_MANIFEST)
 	$(SPARE_CHECK) --share $(SPARE_SHARE) --def $(SPARE_DEF)
+
+check-spare-placed: $(LAYOUT_DIR)/3_place.def
+	$(MAKE) --no-print-directory check-spare SPARE_DEF=$(LAYOUT_DIR)/3_place.def
 
 # every bad case must fail on the item that it names, an unreadable one must be
 # refused, and the reference cases must pass

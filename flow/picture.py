@@ -21,6 +21,7 @@ GROUPS = {
     "added": ("Repair buffers", 0xff80c8),
     "other": ("Top level", 0x8c8c8c),
     "eco": ("ECO cells", 0x80ff00),
+    "spare": ("Spare cells", 0xff2020),
 }
 
 # flat names given by the layout's own steps, other than repair
@@ -29,7 +30,7 @@ LAYOUT_NAMES = [(r"clk|clock", "clock"), (r"^port_buffer", "port"), (r"^scan_", 
 # Repair buffers sit among the cells that they serve and would tint every
 # unit, so they are painted first and the units over them.
 PAINT_ORDER = ["other", "added", "u_row_capture", "u_alloc", "u_xbar", "u_queues", "u_egress", "u_config",
-               "port", "clock", "bank", "eco"]
+               "port", "clock", "bank", "eco", "spare"]
 
 # groups that every netlist of the design has
 REQUIRED = ["bank", "u_row_capture", "u_alloc", "u_xbar", "u_queues", "u_egress", "u_config"]
@@ -66,6 +67,8 @@ def group_of(name, lef_class):
         return "bank"
     if name.startswith("eco_"):
         return "eco"
+    if name.startswith("spare_"):
+        return "spare"
     if "." in name:
         scope = name.split(".", 1)[0]
         if scope in GROUPS:

@@ -13,6 +13,9 @@ LP_PATCHES := $(sort $(wildcard lp/*.patch))
 override RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["files"]))')
 override CHECK_RTL_FILES := $(RTL_FILES)
 
+# the reset check's self-test drops a reset from release 1.2's own egress unit
+RESET_X_SELFTEST_SOURCE := $(LP_SRC)/rtl/oqb_egress.sv
+
 # release 1.1's bench runs on release 1.2's sources, at the product's period
 override BENCH_DESIGN := $(LP_DESIGN)
 override BENCH_RUNS = $(ECO_BENCH_RUNS)

@@ -73,11 +73,13 @@ PORT_CLOCK_BUFFER_SIZES := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 PORT_CLOCK_TRIM_CELLS := BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L
 
 # Hold on the budgeted input ports is left to the ECO on the extracted routes,
-# with LVT delay cells there only, and a margin of 5 ps at FF, release 1.0's
-# margin on extracted routes (Design plan, section on release 1.2).
+# with LVT delay cells there only. Its margin at FF covers the difference
+# between the flow's extraction and sign-off's, under 1 ps in the grade's
+# runs; each ps more costs delay cells on every row input (Design plan,
+# section on release 1.2).
 WINDOW_PORTS := row_data row_start row_end row_valid row_class row_req scan_in slice_id
 ECO_HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
-ECO_HOLD_MARGIN := 5
+ECO_HOLD_MARGIN := 3
 BACKEND_ENV += WINDOW_PORTS='$(WINDOW_PORTS)' ECO_HOLD_CELLS='$(ECO_HOLD_CELLS)'
 
 # first guess of the bank gate's delay into the bank's buffer at both corners
@@ -98,3 +100,10 @@ BACKEND_ENV += RECOVER_POWER_PATHS=$(RECOVER_POWER_PATHS)
 # they follow the grade's hand-off script, which release 1.2 runs
 HANDOFF_COMMITTED_DIR := lp/views
 $(HANDOFF_PHYSICAL) $(HANDOFF_SDCS) $(HANDOFF_LIBS): grade/flow/handoff.tcl
+
+# ---- power ----
+
+# release 1.2's sign-off run and netlist for the breakdown, and its burst
+POWER_RUN := $(BUILD)/signoff/oqb-lp
+POWER_NETLIST := $(LAYOUT_DIR)/final.v
+BURST_CONFIG := signoff/oqb_lp_burst.toml
