@@ -231,7 +231,7 @@ def clock_gates(cells, pins, directions, flops):
 # classes
 
 UNIT_PATTERNS = [
-    (r"^(clkbuf_|port_clock_buffer_|sram_clock_buffer_|sram_clock_trim_|u_clock_mux\.)", "clock tree"),
+    (r"^(clkbuf_|port_clock_buffer_|port_clock_trim_|sram_clock_buffer_|sram_clock_trim_|u_clock_mux\.)", "clock tree"),
     (r"^(rebuffer|load_slew)\d+$", "repair buffers"),
     (r"^hold\d+$", "hold cells"),
     (r"^port_buffer_\d+$", "port buffers"),

@@ -107,3 +107,9 @@ $(HANDOFF_PHYSICAL) $(HANDOFF_SDCS) $(HANDOFF_LIBS): grade/flow/handoff.tcl
 POWER_RUN := $(BUILD)/signoff/oqb-lp
 POWER_NETLIST := $(LAYOUT_DIR)/final.v
 BURST_CONFIG := signoff/oqb_lp_burst.toml
+
+# The tree stage repairs hold only where the placement estimate shows a miss:
+# its 15 ps margin put delay cells on some 1,700 scan inputs whose hold held
+# by 0 to 15 ps (run 018). The ECO repairs what the extracted routes show,
+# with its own margin.
+HOLD_MARGIN := 0

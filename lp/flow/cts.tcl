@@ -120,47 +120,9 @@ puts "cts: [llength $sram_pins] bank gates held off the tree"
 
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) {*}$::env(CTS_TOOL_ARGS)
 
-# each spare flop on the leaf whose buffer stands nearest to it
 proc centre_of {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set leaves {}
-foreach net [ungated_clock_nets $root] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [is_register [[$iterm getInst] getMaster]]} {
-      lappend leaves [list $net {*}[centre_of [[$driver getInst] getBBox]]]
-      break
-    }
-  }
-}
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match spare_*_flop [$inst getName]]} {
-    continue
-  }
-  lassign [centre_of [$inst getBBox]] x y
-  set nearest {}
-  set nearest_distance inf
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {hypot($leaf_x - $x, $leaf_y - $y)}]
-    if {$distance < $nearest_distance} {
-      set nearest_distance $distance
-      set nearest $net
-    }
-  }
-  set flop_clock [$inst findITerm CLK]
-  if {[$flop_clock getNet] ne $nearest} {
-    $flop_clock disconnect
-    $flop_clock connect $nearest
-    incr moved
-  }
-}
-puts "cts: $moved spare flops moved to their nearest leaf of [llength $leaves]"
 estimate_parasitics -placement
 
 # Each bank gets a buffer of its own beside its clock pin, behind its gate, and
@@ -385,6 +347,47 @@ for {set bank 0} {$bank < $banks} {incr bank} {
 }
 estimate_parasitics -placement
 
+# Banks that share a tree net load it, so a pick measured alone can fall
+# under the floor at FF once every bank hangs. Such a bank drops its trim cell
+# and takes its other measured nets in order of promise until the floor holds,
+# or else the net that put it furthest ahead at FF.
+for {set bank 0} {$bank < $banks} {incr bank} {
+  if {[channel_arrival $sram($bank) FF] - [pin_arrival $clock_pin($bank) FF] >= $::env(SRAM_CLOCK_ADVANCE_MIN)} {
+    continue
+  }
+  if {[lindex $trimmed($bank) 1] ne ""} {
+    $input($bank) disconnect
+    $input($bank) connect $tap_net($bank)
+    odb::dbInst_destroy $trim($bank)
+    odb::dbNet_destroy $trim_net($bank)
+    set trimmed($bank) [list [lindex $trimmed($bank) 0] ""]
+  }
+  set ranked [lsort -real -index 1 [lmap key [array names result "$bank,*"] {
+    list [lindex [split $key ,] 1] $result($key)
+  }]]
+  set furthest {}
+  set furthest_ff -inf
+  foreach entry $ranked {
+    set net [lindex $entry 0]
+    hang $bank $net
+    estimate_parasitics -placement
+    set ahead_ff [expr {[channel_arrival $sram($bank) FF] - [pin_arrival $clock_pin($bank) FF]}]
+    puts [format "cts: %s retried on %s, %.1f ps ahead at FF" [$sram($bank) getName] [$net getName] $ahead_ff]
+    if {$ahead_ff > $furthest_ff} {
+      set furthest_ff $ahead_ff
+      set furthest $net
+    }
+    if {$ahead_ff >= $::env(SRAM_CLOCK_ADVANCE_MIN)} {
+      break
+    }
+  }
+  if {$furthest_ff < $::env(SRAM_CLOCK_ADVANCE_MIN)} {
+    hang $bank $furthest
+    estimate_parasitics -placement
+  }
+  set tap_net($bank) [$input($bank) getNet]
+}
+
 for {set bank 0} {$bank < $banks} {incr bank} {
   foreach corner $corners {
     set ahead($corner) [expr {[channel_arrival $sram($bank) $corner] - [pin_arrival $clock_pin($bank) $corner]}]
@@ -398,6 +401,46 @@ for {set bank 0} {$bank < $banks} {incr bank} {
 if {$::env(PORT_CLOCK_GROUPS)} {
   source [file join $flow_dir port_clock.tcl]
 }
+
+# each spare flop on the leaf whose buffer stands nearest to it, the port
+# registers' buffers among them
+set leaves {}
+foreach net [ungated_clock_nets $root] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register [[$iterm getInst] getMaster]]} {
+      lappend leaves [list $net {*}[centre_of [[$driver getInst] getBBox]]]
+      break
+    }
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match spare_*_flop [$inst getName]]} {
+    continue
+  }
+  lassign [centre_of [$inst getBBox]] x y
+  set nearest {}
+  set nearest_distance inf
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {hypot($leaf_x - $x, $leaf_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      set nearest $net
+    }
+  }
+  set flop_clock [$inst findITerm CLK]
+  if {[$flop_clock getNet] ne $nearest} {
+    $flop_clock disconnect
+    $flop_clock connect $nearest
+    incr moved
+  }
+}
+puts "cts: $moved spare flops moved to their nearest leaf of [llength $leaves]"
 
 # port budgets now count from the mean arrival of the built tree
 set ::clock_tree_built 1
