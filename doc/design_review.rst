@@ -395,3 +395,75 @@ the check or run that covers it.
        under its pin.
      - The grants' setup slack at SS in the grade's sign-off (+42.8 ps in
        run 014's classes).
+
+Release 1.2 review
+------------------
+
+Release 1.2 adds clock gates and spare cells to release 1.1's function in a
+new layout (Design plan, Release 1.2: the power revision). Its review read the
+requirements, the plan's section, the RTL of the bank ports, queues and clock
+gate, the macro's Liberty view and model, the clock step and the scan check,
+and recomputed the power table from the workload run. Each finding below names
+the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 26 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A bank gate (ICGx1) into the macro's 25 fF clock pin rises with a
+       357 ps slew against the macro's 227 ps limit, the clock step finds no
+       bank on the root, and the banks fall 10 to 33 ps behind their channel
+       registers at FF, where hold needs them 30 ps ahead.
+     - Serious
+     - The gate drives the bank's own clock buffer; the clock step finds each
+       bank through its gate, picks the gate's tap with the gate's delay at
+       both corners, and retries a bank that falls under the floor at FF.
+     - Slew and hold at the bank pins in release 1.2's sign-off; the banks'
+       advance at FF in ``make LP=1 clock-report``.
+   * - P2
+     - An idle bank of release 1.1 gets an edge with ``ce_in`` low and its
+       model then drives ``rd_out`` unknown; release 1.2's gets none, so a
+       proof at the macro pins fails in every idle cycle.
+     - Serious
+     - The proof states the twelve bank clock pins as its one difference, and
+       an assertion in each bank holds that read data is taken only after an
+       edge with that bank's ``ce_in`` high.
+     - ``make LP=1 rtl-equivalence`` in CI, which fails on a gate without
+       its reset and on bank gates enabled by ``we``; the assertion in every
+       bench run; fault ``read_taken_after_idle_edge``, caught by
+       ``+test=workload``.
+   * - P3
+     - The workload keeps about 2 of 12 banks busy over the whole run, so
+       bank gates alone pass a goal of 62.8 mW and full load is not judged;
+       the plan also counted SRAM leakage twice.
+     - Serious
+     - The table corrected from run 017; the whole run's goal at 55.4 mW; the
+       burst judged by the same command, at least 15% below release 1.1.
+     - The goal in ``oqb-lp``, seen to fail on release 1.1's layout; the
+       burst runs of both releases (``make power-burst``).
+   * - P4
+     - A gate enabled by its group's load enable alone loses the group's
+       synchronous reset: after a reset in mid-traffic a bank's bitmap keeps
+       its taken slots and the pool count fails.
+     - Serious
+     - Every gate's enable includes its group's reset.
+     - ``+test=reset+reset_stream``, which catches fault
+       ``free_gate_without_reset``; the proof, which fails on it. The
+       four-state reset check does not catch this fault, since the
+       simulator takes a clock edge to unknown as an edge and the bitmap
+       resets all the same.
+   * - P5
+     - Spare flops outside the chains fail the scan check and lose full scan,
+       and unconnected spare outputs lack a stated purpose.
+     - Serious
+     - Each spare flop is clocked from its nearest leaf, tied at D and
+       stitched into the chain of its strip; the plan states the spare
+       cells' purpose.
+     - ``make check-spare`` (with its self-test), the scan check and the scan
+       shift simulation on release 1.2's layout.

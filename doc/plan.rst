@@ -1137,3 +1137,252 @@ leakage at TT is 1.561 mW against release 1.1's 1.556 mW (sign-off power
 check, run 014 and run 011), with 4,392 LVT instances against release 1.1's
 about 175, and 1,228 fewer delay cells; the split between the two was not
 measured.
+
+Release 1.2: the power revision
+-------------------------------
+
+Release 1.2 respins the 850 MHz product for lower power with release 1.1's
+function, and puts spare cells into the new base layout so that a fix found
+after tape-out can be made in metal alone. The period stays 1,176 ps and the
+specification's limits hold unchanged, as do release 1.1's outline, ports, pin
+places, M9 straps, LEF and pin order. Its sources are release 1.1's patched
+copy with the patches in ``lp/`` applied on top (``make LP=1 lp-src`` writes
+``build/lp/src``). ``make LP=1 TARGET`` (or ``make lp-TARGET``) builds it
+into ``build/lp`` with the project's rules, and ``signoff/oqb_lp.toml``
+(``oqb-lp``) signs it off.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 draws 73.90 mW at TT over the whole workload run (2,918 cycles)
+and 80.38 mW over its burst (run 017). The burst is cycles 48 to 408 of the
+workload run, in which eight banks have ``ce_in`` high in every cycle, seven
+written and one read. The sign-off command's power check takes it as
+``from_ns`` = 55.272 and ``to_ns`` = 479.808, the falling edges around those
+cycles at 1,176 ps (``signoff/oqb_eco_burst.toml`` and
+``signoff/oqb_lp_burst.toml``).
+
+.. list-table:: Release 1.1's power at TT by group (run 017)
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Group
+     - Whole run (mW)
+     - Burst (mW)
+   * - Specification's SRAM allowance (12 x 2.5 mW)
+     - 30.00
+     - 30.00
+   * - SRAM clock pins (1.345 pJ on each edge, accessed or not)
+     - 27.45
+     - 27.45
+   * - SRAM leakage and data pins
+     - 1.57
+     - 1.63
+   * - Clock network: tree, gates and flop clock pins
+     - 12.39
+     - 13.65
+   * - Registers, less their clock pins
+     - 0.83
+     - 1.95
+   * - Combinational logic
+     - 1.59
+     - 5.30
+   * - Hold cells and port buffers
+     - 0.07
+     - 0.41
+   * - Total
+     - 73.90
+     - 80.38
+
+Of the clock network, 7.48 mW are flop clock pins (7.20 mW on the 7,120
+flops that are clocked every cycle) and 4.91 mW the tree and its 80 gates.
+Banks are accessed in 16.1% of the bank-cycles of the whole run and in 66.7%
+of those of the burst. Twenty register groups of at least 16 flops, 5,628
+flops with 5.71 mW of clock pins, load in under a quarter of the run's
+cycles; the link table alone has 3,456 flops and 3.52 mW. The hold cells'
+share is small only because the workload's row data hardly moves; in the chip
+the row buses carry all sixteen columns' traffic.
+
+Measures and targets
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Measures, with the saving expected of each from run 017
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Measure
+     - Basis
+     - Whole run
+     - Burst
+   * - Bank clock gates
+     - 27.45 mW of bank clock pins, 83.9% idle over the run, a third
+       over the burst
+     - 23.0 mW
+     - 9.1 mW
+   * - Register group gates, the link table first
+     - 5.71 mW of clock pins in groups with a duty under 25%, and the tree
+       that drove them
+     - about 5 mW
+     - about 5 mW
+   * - Fewer hold cells
+     - shorter LVT clock path, hold repaired where it is measured
+     - small here
+     - small here
+   * - Sizing recovery, RVT kept
+     - setup slack beyond the margin
+     - under 0.5 mW
+     - under 0.5 mW
+
+Over the whole run ``power_mw`` at TT must be at most 55.4 mW, 25% below
+release 1.1's 73.90 mW, held by a goal of ``oqb-lp``. Bank gates alone give
+about 51 mW there, so the goal says little of full load. Over the burst, where
+every measure counts, release 1.2 must draw at least 15% less than release
+1.1 over the same window, at most 68.32 mW, with the IR drop at that power
+within 2%; bank gates give some 9 of the 12 mW that this needs. Leakage is
+reported beside release 1.1's 1.556 mW.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is an ``oqb_clock_gate``, whose test enable is ``scan_en``, so the
+chains shift through every gated flop. A gate's enable is a register output or
+a shallow function of registers, and where the group has a synchronous reset
+the enable includes it, so a reset in mid-traffic still clears the group and
+each register's next state is exactly as in release 1.1.
+
+.. list-table:: Gated groups (duty: share of the workload's cycles with the enable high)
+   :header-rows: 1
+   :widths: 30 10 40 12
+
+   * - Group
+     - Flops
+     - Enable
+     - Duty
+   * - Banks, one gate each
+     - (macro)
+     - ``sram_ce`` (the register that drives ``ce_in``)
+     - 16.2%
+   * - Link table, one gate a bank
+     - 320 a bank
+     - ``tail_bank`` or ``link_bank``
+     - 1.7%
+   * - Free bitmap and count, one gate a bank
+     - 38 a bank
+     - reset, grant, drop or release of the bank
+     - 2.0%
+   * - Writer select and slot, one gate a bank
+     - 21 a bank
+     - ``held_bank_sel``
+     - 1.0%
+   * - Queue heads
+     - 144
+     - ``head_sel`` or ``advance``
+     - 12.1%
+   * - Queue tails
+     - 144
+     - ``linked_sel``
+     - 12.1%
+   * - Queue lengths
+     - 144
+     - reset, ``linked_sel`` or ``choose``
+     - 22.6%
+   * - Cap counts
+     - 144
+     - reset, ``gnt_sel``, ``choose_sel`` or ``dropped_sel``
+     - 22.7%
+   * - Caps
+     - 144
+     - reset, ``set_cap`` or ``set_every_cap``
+     - 0.0%
+   * - Reply registers
+     - 114
+     - ``command``
+     - 0.6%
+   * - Expected beats
+     - 64
+     - reset, ``gnt_sel`` or ``window``
+     - 18.0%
+   * - Framing flags
+     - 32
+     - reset or ``captured``
+     - 17.9%
+   * - Write window counters
+     - 48
+     - reset, ``held_bank_sel`` or ``writing``
+     - 17.9%
+   * - Recent grants
+     - 48
+     - reset, ``gnt_sel`` or ``recent``
+     - 16.7%
+
+The write reservations (36 flops, 17.9%) are left ungated, because their
+enable comes out of the allocation loop itself. The read sequencer, the
+stream register and the FIFO pointers load in about 97% of the cycles, and
+pipeline stages that load every cycle hold no value to gate. Several enables
+come from the grant registers, which the allocation loop also reads, so they
+load the loop's registers; their timing was read at the first placement.
+
+A gated bank gets no edge in an idle cycle, where release 1.1's got one with
+``ce_in`` low, after which the macro's model drives ``rd_out`` unknown.
+``make LP=1 rtl-equivalence`` proves release 1.2's RTL equal to release 1.1's
+register by register, with library clock gates read as the enables of their
+flops and the twelve bank clock pins as the one stated difference: release
+1.1's side is given the same gate before each bank, so any other difference
+fails the proof. In each bank an assertion in the egress unit holds that read
+data is taken only in the cycle after an edge at which that bank's ``ce_in``
+was high; the read data register and the command decode take ``rd_out`` under
+one select for it.
+
+Bank clock
+~~~~~~~~~~
+
+A gate (ICGx1) cannot drive the macro's 25 fF clock pin within the macro's
+227 ps slew limit, so it drives the bank's own clock buffer, as in release
+1.1, and the buffer drives the pin. The clock step holds the bank gates off
+the root while the tree is built, then finds each bank through the gate that
+drives its clock pin and hangs the gate on the tree net whose arrival puts the
+bank ahead of its channel registers, with the gate's delay measured at both
+corners. A bank that falls under the 35 ps floor at FF once every bank hangs
+(banks that share a tree net load it) takes its other measured nets until the
+floor holds. Hold at the bank pins needs 30 ps at FF, as in release 1.1.
+
+Hold cells
+~~~~~~~~~~
+
+Release 1.1 carries 3,781 RVT delay cells, most of them on the row inputs.
+Release 1.2 takes the grade's LVT clock path, and repairs hold where it is
+measured: the tree stage only where the placement estimate shows a miss, and
+the ECO on the extracted routes with a 3 ps margin at FF, the row inputs
+there alone, with LVT delay cells. Before that change the tree stage's 15 ps
+margin put delay cells on 1,854 endpoints, of which 1,712 scan inputs held
+by 0 to 15 ps on the estimate (run 018). The 3 ps covers the difference
+between the flow's extraction and sign-off's, under 1 ps at FF in the grade's
+runs; at 1,176 ps the row inputs' setup window is far wider than the grade's,
+so the margin is set by hold alone.
+
+Spare cells
+~~~~~~~~~~~
+
+A fix found after tape-out is cheapest as a metal-only ECO, which changes
+the wires and vias on M1 to M7 and no cell's place or master. It needs cells
+already standing near any place that a fix may touch. Release 1.2 places 54
+clusters before the first placement, fixed, on a grid over the standard-cell
+area: a grid of pitch (20 - 2) x sqrt(2) = 25.5 um puts every point within
+18 um of a grid point, and the 2 um left of the 20 um reach cover the shift
+of a cluster onto a free span of its row. Grid points on a bank move to the
+nearest point of the rows, and a cluster is added wherever a point of the
+rows is still out of reach; the result is 54 clusters on a 9 x 6 grid, every
+point of the rows within 18.0 um of one.
+
+Each cluster holds, side by side in one row, all RVT: INVx1, BUFx2, NAND2x1,
+NOR2x1, AOI21x1, OAI21x1, XOR2x1, AO22x1 (the kit has no multiplexer cell; an
+AND-OR with the cluster's inverter on one select serves as one), one scan
+flop (SDFHx1), and a tie-high and a tie-low cell whose outputs hold every
+input of the cluster (NAND2 and OAI21 high, the rest low). The outputs drive
+nothing. The spare flop's D is tied low; it is clocked from the leaf of the
+tree whose buffer stands nearest to it, and the stitching puts it into the
+chain of its strip like any scan flop, so full scan is kept and each chain
+grows by up to twelve flops against some 1,629. The 594 spare cells are
+1.09% of the instances. A fix rewires a cluster's inputs from its tie nets to
+the logic it needs and its output to the load, and routes those nets again.
+``make check-spare`` holds the layout to this plan.

@@ -113,3 +113,8 @@ BURST_CONFIG := signoff/oqb_lp_burst.toml
 # by 0 to 15 ps (run 018). The ECO repairs what the extracted routes show,
 # with its own margin.
 HOLD_MARGIN := 0
+
+# Liberty guard band (ps): at release 1.0's 0.5 ps, the shift setup arcs of
+# rst_n came out 0.35 ps (rising) and 0.17 ps (falling) optimistic at SS
+# against the block's own timing (make LP=1 handoff-readback, run 018)
+HANDOFF_GUARD := 1.0

@@ -171,3 +171,12 @@ that touch the SRAM rest on its typical-only timing view and are estimates.
      - 0
      - 0
      - 9,456
+   * - :doc:`018 <018_release_1_2_first_layout>`
+     - ba77b97 to aa3c23f
+     - Release 1.2's first layouts: spare cells within 18 um, bank step retried under the floor, tree-stage hold only where it misses; 42.95 mW whole run, 64.72 mW burst; slack, electrical, power and IR passed
+     - +126.2
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 9,403
