@@ -103,8 +103,9 @@ $(HANDOFF_PHYSICAL) $(HANDOFF_SDCS) $(HANDOFF_LIBS): grade/flow/handoff.tcl
 
 # ---- power ----
 
-# release 1.2's sign-off run and netlist for the breakdown, and its burst
-POWER_RUN := $(BUILD)/signoff/oqb-lp
+# release 1.2's sign-off run (in the build folder's own sign-off folder, where
+# the command writes it) and netlist for the breakdown, and its burst
+POWER_RUN := build/signoff/oqb-lp
 POWER_NETLIST := $(LAYOUT_DIR)/final.v
 BURST_CONFIG := signoff/oqb_lp_burst.toml
 
