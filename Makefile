@@ -158,10 +158,12 @@ signoff-lp:
 	$(MAKE) --no-print-directory LP=1 own-checks || status=1; \
 	exit $$status
 
-# the README's pictures of the three releases, drawn from the routed layouts
+# the README's pictures of the four releases, drawn from the routed layouts
 readme-picture: $(LAYOUT_DIR)/final.png $(ECO_LAYOUT)/final.png
 	$(MAKE) --no-print-directory GRADE=1ghz final
 	mkdir -p doc/images
 	cp $(LAYOUT_DIR)/final.png doc/images/layout.png
 	cp $(ECO_LAYOUT)/final.png doc/images/layout_1_1.png
 	cp build/1ghz/layout/final.png doc/images/layout_2_0.png
+	$(MAKE) --no-print-directory LP=1 final
+	cp build/lp/layout/final.png doc/images/layout_1_2.png

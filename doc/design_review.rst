@@ -425,7 +425,8 @@ the check or run that covers it.
        bank through its gate, picks the gate's tap with the gate's delay at
        both corners, and retries a bank that falls under the floor at FF.
      - Slew and hold at the bank pins in release 1.2's sign-off; the banks'
-       advance at FF in ``make LP=1 clock-report``.
+       advance at FF in ``make LP=1 clock-report``, 35.0 to 47.1 ps (run
+       019; bank 1 at 28.7 ps before the retry, run 018).
    * - P2
      - An idle bank of release 1.1 gets an edge with ``ce_in`` low and its
        model then drives ``rd_out`` unknown; release 1.2's gets none, so a
@@ -437,7 +438,7 @@ the check or run that covers it.
      - ``make LP=1 rtl-equivalence`` in CI, which fails on a gate without
        its reset and on bank gates enabled by ``we``; the assertion in every
        bench run; fault ``read_taken_after_idle_edge``, caught by
-       ``+test=workload``.
+       ``+test=workload`` in the faults check (run 019).
    * - P3
      - The workload keeps about 2 of 12 banks busy over the whole run, so
        bank gates alone pass a goal of 62.8 mW and full load is not judged;
@@ -445,8 +446,9 @@ the check or run that covers it.
      - Serious
      - The table corrected from run 017; the whole run's goal at 55.4 mW; the
        burst judged by the same command, at least 15% below release 1.1.
-     - The goal in ``oqb-lp``, seen to fail on release 1.1's layout; the
-       burst runs of both releases (``make power-burst``).
+     - The goal in ``oqb-lp``, seen to fail on release 1.1's layout (73.90
+       mW, run 018); the burst runs of both releases (``make power-burst``,
+       runs 017 and 019).
    * - P4
      - A gate enabled by its group's load enable alone loses the group's
        synchronous reset: after a reset in mid-traffic a bank's bitmap keeps
@@ -454,7 +456,8 @@ the check or run that covers it.
      - Serious
      - Every gate's enable includes its group's reset.
      - ``+test=reset+reset_stream``, which catches fault
-       ``free_gate_without_reset``; the proof, which fails on it. The
+       ``free_gate_without_reset`` in the faults check (run 019); the proof,
+       which fails on it. The
        four-state reset check does not catch this fault, since the
        simulator takes a clock edge to unknown as an edge and the bitmap
        resets all the same.
@@ -466,4 +469,4 @@ the check or run that covers it.
        stitched into the chain of its strip; the plan states the spare
        cells' purpose.
      - ``make check-spare`` (with its self-test), the scan check and the scan
-       shift simulation on release 1.2's layout.
+       shift simulation on release 1.2's layout (own checks, run 019).

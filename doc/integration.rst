@@ -400,6 +400,67 @@ read-back of the grade's built views passed 58 of 58 items, with function
 arcs 0.59 ps to 6.64 ps and shift arcs 0.09 ps to 1.60 ps above the block's
 own timing (run 014).
 
+Release 1.2: the power revision
+-------------------------------
+
+Release 1.2 is release 1.1's function with clock gates and spare cells, in a
+new layout of release 1.1's outline at 1,176 ps (Design plan, Release 1.2:
+the power revision). Its ports, pin shapes and places, pin order, M9 supply
+straps and outline are release 1.1's, so a chip that holds release 1.1 takes
+release 1.2's GDS, netlist, SPEF and Liberty and keeps the LEF and the pin
+order file. ``make LP=1 handoff`` writes its views into ``build/lp/handoff``
+by the same rules, and they are committed in ``lp/views``; every sign-off
+run of release 1.2 compares its LEF and pin order with release 1.1's committed
+ones in ``eco/views``, and they are equal byte for byte (run 019).
+
+Power, per instance, at TT (run 019): 42.89 mW over the
+specification's whole workload run and 64.73 mW over its burst
+(cycles 48 to 408, eight banks busy in every cycle), against release 1.1's
+73.90 mW and 80.38 mW. The banks take 36.07 mW of the first figure
+with the specification's 2.5 mW each. That is about 61 mA from
+the 0.7 V supply over the whole run and 92 mA over the burst, for
+each instance. Leakage is 1.561 mW (release 1.1: 1.556 mW). The static
+IR drop inside the block is 0.63% over the whole run and 1.20% at
+the burst's power, within the specification's 2%; the chip's own drop adds to
+it. A bank draws power at its clock pin only in cycles with a read or a
+write, so the block's current follows the traffic more closely than release
+1.1's: the chip's supply should be sized for the burst figure.
+
+Clock. Release 1.2 uses the grade's LVT clock path: the mean arrival at the
+registers is 302.1 ps at SS and 182.5 ps at FF in function (release 1.1:
+352.8 ps at SS), and the port registers lie within -15.5 to +16.8 ps of that
+mean at SS; each bank is clocked through its own gate and buffer 35.0 to
+47.1 ps ahead of the mean of its channel registers at FF, and at least 30.5 ps
+ahead of each (``make LP=1 clock-report`` on run 019's layout, with the
+sign-off run's parasitics). A chip tree balanced to release 1.1's instances
+must be balanced again; the Liberty views give release 1.2's latency.
+
+Liberty. Release 1.2's views carry a guard band of 1.0 ps, because at 0.5 ps
+the reset's two setup arcs in shift read 0.35 and 0.17 ps optimistic at SS
+(run 018).
+
+Spare cells. Release 1.2 carries 54 clusters of spare cells, 594 cells in
+all, fixed in place, for a fix after tape-out that changes only wires and
+vias on M1 to M7. Each cluster holds one each of INVx1, BUFx2, NAND2x1,
+NOR2x1, AOI21x1, OAI21x1, XOR2x1, AO22x1 (an AND-OR, which with the
+cluster's inverter on one select serves as a two-input multiplexer), a scan
+flop SDFHx1 and a tie-high and a tie-low cell, all RVT, side by side in one
+row. The clusters stand on a 9 x 6 grid of about 25 um: their lower left
+corners lie near x = 12, 37, 62, 87, 113, 138, 163, 188 and 213 um and
+y = 14, 39, 64, 89, 114 and 138 um, and those whose grid point fell on a bank
+moved to the nearest row beside it; every point of the rows is within
+18.0 um of a cluster. Instance names are ``spare_N_KIND`` (``N`` from 0 to
+53, ``KIND`` inv, buf, nand2, nor2, aoi21, oai21, xor2, mux2, flop, tiehi,
+tielo), and ``make LP=1 check-spare`` lists what it finds. Every input of a
+spare gate is held by its cluster's tie cells (NAND2 and OAI21 high, the rest
+low) and no output drives anything. The spare flop has D tied low, is
+clocked from the nearest leaf of the tree and sits in the scan chain of its
+strip, so it shifts like any other flop; its output feeds only the next
+flop's scan input. A metal-only fix disconnects a spare cell's inputs from
+the tie nets, connects them to the nets that the fix needs and its output to
+the load, and routes those nets again; the spare flop can take a new D and a
+functional clock the same way, and then leaves the scan chain unchanged.
+
 Estimates from the SRAM model
 -----------------------------
 

@@ -1315,6 +1315,11 @@ each register's next state is exactly as in release 1.1.
      - reset, ``gnt_sel`` or ``recent``
      - 16.7%
 
+The link table is declared as packed arrays: written by twelve processes on
+their banks' gated clocks, an unpacked table reads as a memory with twelve
+write clocks, which the sign-off command's RTL check cannot map to flops
+(run 019).
+
 The write reservations (36 flops, 17.9%) are left ungated, because their
 enable comes out of the allocation loop itself. The read sequencer, the
 stream register and the FIFO pointers load in about 97% of the cycles, and
@@ -1383,6 +1388,7 @@ nothing. The spare flop's D is tied low; it is clocked from the leaf of the
 tree whose buffer stands nearest to it, and the stitching puts it into the
 chain of its strip like any scan flop, so full scan is kept and each chain
 grows by up to twelve flops against some 1,629. The 594 spare cells are
-1.09% of the instances. A fix rewires a cluster's inputs from its tie nets to
-the logic it needs and its output to the load, and routes those nets again.
+1.03% of the routed layout's instances. A fix rewires a cluster's inputs
+from its tie nets to the logic it needs and its output to the load, and
+routes those nets again.
 ``make check-spare`` holds the layout to this plan.

@@ -180,3 +180,12 @@ that touch the SRAM rest on its typical-only timing view and are estimates.
      - 0
      - 0
      - 9,403
+   * - :doc:`019 <019_release_1_2>`
+     - b3b4368; 89a2c82 (views 0cfd93c)
+     - Release 1.2's release run: the RTL check failed on the link table read as memories; packed, then SIGNOFF PASS with --record (30 checks), own checks passed; 42.89 mW whole run, 64.73 mW burst
+     - +125.3
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 9,392

@@ -53,3 +53,21 @@ oqb-eco,setup_slack_ns,0.080652
 oqb-eco,synth_cells,47979
 oqb-eco,timed_endpoints,67353
 oqb-eco,wire_length_um,546732
+oqb-lp,bench_cycles,2918
+oqb-lp,bench_egress_payload_gbps,51.02
+oqb-lp,bench_fill_port_rates,7
+oqb-lp,bench_grant_latency_max,3
+oqb-lp,bench_prefill_fill_port_rates,7
+oqb-lp,cell_area_um2,9392.35
+oqb-lp,core_area_um2,33673.5
+oqb-lp,die_area_um2,35278.9
+oqb-lp,excepted_endpoints,4
+oqb-lp,exceptions,5
+oqb-lp,hold_slack_ns,0.002469
+oqb-lp,max_delays_ns,2.352
+oqb-lp,period_ns,1.176
+oqb-lp,power_mw,42.8913
+oqb-lp,setup_slack_ns,0.125264
+oqb-lp,synth_cells,48031
+oqb-lp,timed_endpoints,67689
+oqb-lp,wire_length_um,540753

@@ -15,7 +15,32 @@ release 1.0 (run 010), with the cells coloured by the unit that they belong
 to. Repair buffers are drawn under the units, so pink shows only where no
 unit's cells lie. [The picture of release 1.1](doc/images/layout_1_1.png)
 adds the ECO's cells in green, and [the picture of release
-2.0](doc/images/layout_2_0.png) shows the 1 GHz grade's own layout (run 014).
+2.0](doc/images/layout_2_0.png) shows the 1 GHz grade's own layout (run 014),
+and [the picture of release 1.2](doc/images/layout_1_2.png) its layout with
+the spare-cell clusters in red (run 019).
+
+**Release 1.2, the power revision.** Release 1.2 respins the 850 MHz
+product for lower power with release 1.1's function, and puts 594 spare cells
+in 54 clusters into the new base layout so that a fix found after tape-out
+can be made in metal alone (Design plan, Release 1.2: the power revision). Its
+RTL changes are clock gates, as patches in `lp/` on release 1.1's patched
+sources: one on each bank, enabled by the register that drives its `ce_in`,
+one on each bank's link table and 34 more on twelve register groups that load
+in under a quarter of the workload's cycles, each enable holding its group's
+reset. Its RTL is proved equal to release 1.1's register by register with the
+bank clock pins as the stated difference (`make LP=1 rtl-equivalence`). The
+outline, ports, pins, M9 straps, LEF and pin order are release 1.1's, and the
+specification's limits hold unchanged at 1,176 ps. It lives in `lp/` and is
+built by the project's make rules into `build/lp` (`make LP=1 TARGET`);
+releases 1.0, 1.1 and 2.0 read none of its files, and `make
+check-stage-inputs` shows their stage inputs unchanged, so runs 015 and 016
+stand. Its release run 019 built it from a clean checkout of 89a2c82 (views
+0cfd93c) into an empty `build/`: `make signoff-lp SIGNOFF_ARGS=--record`
+ended in SIGNOFF PASS (30 checks passed; frozen, antenna, levels and record
+not applicable), and the own checks, the spare cells' among them, passed.
+Over the workload release 1.2 draws 42.89 mW against release 1.1's
+73.90 mW, and over the workload's burst 64.73 mW against 80.38 mW. The `--release` run of `signoff/oqb_lp.toml` has not been made yet
+(Open items).
 
 **Release 2.0, the 1 GHz grade.** Release 2.0 is release 1.1's function
 closed again as a new layout at 1,000 ps for the chip's faster bin, in the
@@ -72,6 +97,19 @@ checks passed. `signoff run signoff/oqb.toml --release` then ended in
 SIGNOFF PASS with nothing open (31 checks passed). Release 1.1 issues release
 1.0's Liberty views again from its unchanged layout, with the hand-off fix
 below (Hand-off views).
+
+### Changes from release 1.1 (release 1.2)
+
+| Area | Release 1.2, the power revision |
+| --- | --- |
+| Function, testbench, limits | Release 1.1's, unchanged; every bench run of release 1.1 passes on release 1.2, in two and four states |
+| RTL | Clock gates behind `oqb_clock_gate`: 12 on the banks, 12 on the link table, 34 on twelve other register groups (138 in all, release 1.1: 80); the link table as packed arrays; a read check in each bank |
+| Bank clock | Gate, then the bank's own buffer, hung 38 to 51 ps ahead of the channel registers at FF |
+| Clock tree | The grade's LVT path: tree, bank and port buffers, clock mux and gates |
+| Hold | Repaired in the tree stage only where the estimate misses, and in the ECO on the extracted routes with a 3 ps margin and LVT delay cells |
+| Sizing | Power recovery after the tree stage's setup repair; flops RVT from placement on |
+| Spare cells | 54 clusters of eleven RVT cells (594, 1.0% of the instances), fixed on a 25.5 um grid, flops in the chains |
+| Views | New GDS, netlist, SPEF and Liberty (guard band 1.0 ps); LEF and pin order equal release 1.1's |
 
 ### Changes from release 1.1 (release 2.0)
 
@@ -152,6 +190,49 @@ run 014's; the CI time is from run 014.
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 29 of 30, 18 of 20 |
 | CI | near 20 minutes | 1,308 s | 1,366 s, with a sign-off run sharing the machine |
 
+### Targets of release 1.2
+
+Release 1.2 against the same limits, beside release 1.1's figures. Release
+1.2's figures are those of its release run 019 (sign-off at 0cfd93c), the
+burst figures from `make power-burst` on the same build; release 1.1's burst
+is run 017's.
+
+| Target | Specification | Release 1.1 (run 011, 0e91a62) | Release 1.2 (run 019, 0cfd93c) |
+| --- | --- | --- | --- |
+| Power over the workload, TT | at most 55.4 mW (25% below release 1.1) | 73.90 mW | 42.89 mW |
+| Power over the burst, TT | at least 15% below release 1.1, at most 68.32 mW | 80.38 mW (run 017) | 64.73 mW, 19.5% below |
+| Static IR drop | at most 2% per rail, 2.5 mW per SRAM | 0.94% at 73.90 mW; 1.28% at 80.38 mW | 0.63% at 42.89 mW; 1.20% at 64.73 mW |
+| Leakage at TT | reported | 1.556 mW | 1.561 mW |
+| Setup at SS | met, 35 ps uncertainty, 5% OCV | +80.7 ps (function), +1,113 ps (shift) | +125.3 ps (function), +1,014.6 ps (shift) |
+| Hold at SS and FF | met, 8 ps uncertainty | +20.0 / +8.5 ps (function), +9.4 ps at FF (shift) | +15.6 / +2.5 ps (function), +15.0 / +2.5 ps (shift) |
+| Request pin to grant pin | at most 4 cycles | 3 cycles | 3 cycles |
+| Egress payload rate | at least 50 Gb/s | 51.02 Gb/s | 51.02 Gb/s |
+| Fill rate | seven port rates, empty and after a prefill | 7.00 and 7.00 | 7 and 7 |
+| Size | about 48,000 cells | 47,991 cells | 48,043 cells (48,031 standard cells and 12 banks), and 594 spare cells in the layout |
+| Outline | release 1.1's | 230.04 x 153.36 um | 230.04 x 153.36 um; LEF and pin order equal release 1.1's |
+| Routing layers | signals M1 to M7 | no signal above M7; no violation | no signal above M7; no violation |
+| Threshold voltages | no SLVT; RVT at least 30% | RVT 99.7% of 58,237 | RVT 95.6% of 56,901; all 13,086 flops RVT |
+| Hold cells | reported | 3,781 (release 1.0), RVT | 2,007: 441 RVT in the tree stage, 1,566 LVT in the ECO |
+| Scan | eight chains within 10% | eight of 1,629, shifted | eight of 1,635 or 1,636 with the spare flops, shifted |
+| Spare cells | about 1%, every point within about 20 um | none | 594 in 54 clusters (1.0%), every point of the rows within 18.0 um |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 29 of 30, 15 of 20 by the testbench alone (17 of 20 with the counter testbench) |
+| Coverage | 90% of lines and branches | 100% of lines, 98.7% of branches | 100% of lines, 97.5% of branches |
+| Planted faults | every serious case of the review fails a test | 5 of 5 | 2 of 2 (P2 and P4) |
+| CI | near 20 minutes | 1,308 s | 1,178 s, with a layout build sharing the machine |
+
+Power by group at TT (mW, `make power-breakdown`; release 1.1 from run 017):
+
+| Group | 1.1 whole run | 1.2 whole run | 1.1 burst | 1.2 burst |
+| --- | --- | --- | --- | --- |
+| Clock network: tree, gates, flop clock pins | 12.39 | 4.47 | 13.65 | 7.25 |
+| Registers, less their clock pins | 0.83 | 0.84 | 1.95 | 1.94 |
+| Combinational logic | 1.59 | 1.55 | 5.30 | 5.24 |
+| Hold cells and port buffers | 0.07 | 0.06 | 0.41 | 0.40 |
+| SRAM clock pins | 27.45 | 4.42 | 27.45 | 18.30 |
+| SRAM data pins and leakage | 1.57 | 1.57 | 1.63 | 1.60 |
+| Specification's SRAM allowance | 30.00 | 30.00 | 30.00 | 30.00 |
+| Total | 73.90 | 42.89 | 80.38 | 64.73 |
+
 ## Hand-off views
 
 `make handoff` builds release 1.0's views from its final database into
@@ -198,29 +279,29 @@ it.
 
 The tools the project needs are the sign-off command `signoff` (installed on
 the build machine, configured in `signoff/oqb.toml` for release 1.0, in
-`signoff/oqb_eco.toml` for release 1.1 and in `signoff/oqb_1ghz.toml` for
-release 2.0, all with the specification's limits in
-`signoff/oqb.limits.toml`), and the synthesis, layout, simulation and
+`signoff/oqb_eco.toml` for release 1.1, in `signoff/oqb_1ghz.toml` for
+release 2.0 and in `signoff/oqb_lp.toml` for release 1.2, all with the
+specification's limits in `signoff/oqb.limits.toml`), and the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), with their
 versions. Open tools (Verilator, OpenROAD, OpenSTA, KLayout, rumur, and Z3
 for the ECO's cone search) do the rest.
 
-The test command is `make ci`. It runs both releases' reference model tests,
-the two-column testbench, the counter testbench, the sign-off command on the
-sources (`lock`, `design` and `bench` on release 1.0, and with `coverage` and
-`mutants` on release 1.1, which holds the only RTL that changes), the check
-that releases 1.0 and 1.1's stage inputs are unchanged with its self-test,
-and the 1 GHz grade's flow through placement with its floorplan, Vt, scan and
-reset checks, their self-tests, equivalence of the placed netlist with
-release 1.1's patched RTL, and its early sign-off. It prints the time of each
-step. Release 1.0's placement, equivalence and early sign-off moved out of CI
-to make room for the grade's: release 1.0's layout is frozen, its stage inputs
-cannot change unseen, and `make signoff` still runs all of its checks. On a
-clean checkout of d1ca11e with an empty `HOME` it passed 18 of 18 steps in
-1,366 s, with a whole sign-off run of the grade sharing the machine, and on
-c95d2cb in 1,273 s with the machine to itself (run 016). The sign-off command
-on the sources (469 s) and the grade's early sign-off (395 s) take two thirds
-of it.
+The test command is `make ci`. It runs the reference model tests of
+releases 1.0 and 1.1 (release 1.2 keeps release 1.1's model), the two-column testbench, the counter testbench, the sign-off command
+on the sources (`lock`, `design` and `bench` on releases 1.0 and 1.1, and
+with `coverage` and `mutants` on release 1.2, whose RTL is the one that
+changes), the check that the stage inputs of releases 1.0, 1.1 and 2.0 are
+unchanged with its self-test, and release 1.2's flow through placement with
+its floorplan, Vt, scan, reset and spare-cell checks, their self-tests,
+equivalence of the placed netlist with release 1.2's RTL and of that RTL with
+release 1.1's, and its early sign-off. It prints the time of each step. The
+1 GHz grade's placement, equivalence and early sign-off moved out of CI to
+make room for release 1.2's, as release 1.0's had for the grade: the grade's
+layout is signed off, its stage inputs cannot change unseen, and `make
+signoff` still runs all of its checks. On a clean checkout of b3b4368 with
+an empty `HOME` it passed 21 of 21 steps in 1,178 s, with a layout build and
+a slack run sharing the machine (run 019); the sign-off command on the sources
+(357 s) and release 1.2's early sign-off (386 s) take nearly two thirds of it.
 
 | Command | What it does |
 | --- | --- |
@@ -239,9 +320,14 @@ of it.
 | `make handoff-readback-all` | Every hand-off view of both releases read back, built and committed |
 | `make GRADE=1ghz gds` | The 1 GHz grade's flow into `build/1ghz` (any target takes `GRADE=1ghz`, or `make grade-TARGET`) |
 | `make GRADE=1ghz path-classes` | The grade's failing endpoints by class, each class's margin and the row inputs' window |
-| `make check-stage-inputs` | Releases 1.0 and 1.1's stage inputs against their record `flow/stage_inputs.txt` |
-| `make signoff` | All three releases, one after the other: the flow, the ECO, the hand-off views, the sign-off command on `signoff/oqb.toml`, `signoff/oqb_eco.toml` and `signoff/oqb_1ghz.toml`, and the project's own checks on each layout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make check-stage-inputs` | The stage inputs of releases 1.0, 1.1 and 2.0 against their record `flow/stage_inputs.txt` |
+| `make LP=1 gds` | Release 1.2's flow into `build/lp` (any target takes `LP=1`, or `make lp-TARGET`) |
+| `make LP=1 rtl-equivalence` | Release 1.2's RTL against release 1.1's, register by register, with the bank clock pins as the stated difference |
+| `make LP=1 check-spare` | The spare cells of release 1.2's routed layout (`check-spare-placed` on the placed one) |
+| `make power-breakdown` | Power by group and unit from a sign-off run's power check (`power-trace` for enable duties, `power-burst` for the burst window) |
+| `make signoff` | All four releases, one after the other: the flow, the ECO, the hand-off views, the sign-off command on `signoff/oqb.toml`, `signoff/oqb_eco.toml`, `signoff/oqb_1ghz.toml` and `signoff/oqb_lp.toml`, and the project's own checks on each layout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make signoff-grade` | The 1 GHz grade alone: its flow, views, sign-off and own checks |
+| `make signoff-lp` | Release 1.2 alone: its flow, views, sign-off and own checks |
 
 `build/` is where every result goes; it may be a link to a larger disk.
 
@@ -259,6 +345,29 @@ of it.
 Nothing is listed in `signoff/pending`, and there is no `tb/pending` (the
 testbench is locked for release 2.0 with a pending list of its own that the
 project does not copy). These limits stand:
+
+- Release 1.2's `--release` run of `signoff/oqb_lp.toml` has not been made:
+  its `--record` run (run 019) was the last that this session could finish,
+  so release 1.2 is signed off by that run and its own checks, and its release
+  bars remain to be run on a clean checkout.
+- Release 1.2's mutants check leaves mutant 104 alive (bit 3 of
+  `expect_beats[11]` in the row capture stuck at 1, which keeps row 11's
+  capture window open), with 9, 100 and 102 as in release 1.1 (9 is the clock
+  inversion of one gate, which the argument for release 1.0's mutant 10
+  covers). No better test for 104 was written yet; the four-state and two-state
+  runs pass with it.
+- Release 1.2's fault of a gate enable without its reset is caught by the
+  reset run and the RTL proof, not by the four-state reset check, since the
+  simulator takes a clock edge to unknown as an edge.
+- Placement's sizing gave the grade 50 LVT scan flops, against its own Vt
+  plan; release 1.2 bars LVT flops from placement on, and all 13,086 of its
+  flops are RVT.
+- Release 1.2's Liberty views carry a 1.0 ps guard band because two shift
+  setup arcs of `rst_n` read up to 0.35 ps optimistic at 0.5 ps; the cause
+  inside the reset path was not traced.
+- The hold cells' power is small in every figure because the workload's row
+  data hardly moves; in the chip the row buses carry all sixteen columns'
+  traffic.
 
 - The grade meets setup at SS by 2.6 ps, on the row inputs, whose hold the ECO
   repairs to a 3 ps margin at FF on the flow's own extraction; the least
