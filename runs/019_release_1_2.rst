@@ -94,8 +94,9 @@ releases 1.0, 1.1 and 2.0 unchanged (19 stages), so runs 015 and 016 stand.
 
 Power at TT over the whole workload run is 42.89 mW (release 1.1: 73.90
 mW), IR drop 0.63%, leakage 1.561 mW. ``make LP=1 power-burst`` on the same
-build: 64.73 mW over the burst (release 1.1: 80.38 mW, run 017), 19.5% below,
-IR drop 1.20%. By group (``make LP=1 power-breakdown``), whole run and burst:
+build: 64.73 mW over the burst, IR drop 1.20%; ``make power-burst`` on release
+1.1's layout, built from the same checkout: 80.38 mW, IR drop 1.28%, as in
+run 017. Release 1.2 draws 19.5% less over the burst. By group (``make LP=1 power-breakdown``), whole run and burst:
 clock network 4.47 and 7.25 mW, registers 0.84 and 1.94, combinational 1.55
 and 5.24, hold cells and port buffers 0.06 and 0.40, SRAM clock pins 4.42 and
 18.30, SRAM data pins and leakage 1.57 and 1.60, and the allowance of

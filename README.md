@@ -194,8 +194,9 @@ run 014's; the CI time is from run 014.
 
 Release 1.2 against the same limits, beside release 1.1's figures. Release
 1.2's figures are those of its release run 019 (sign-off at 0cfd93c), the
-burst figures from `make power-burst` on the same build; release 1.1's burst
-is run 017's.
+burst figures from `make power-burst` on the same build; release 1.1's burst,
+run 017's, came out the same in run 019 on release 1.1's layout built from
+that checkout.
 
 | Target | Specification | Release 1.1 (run 011, 0e91a62) | Release 1.2 (run 019, 0cfd93c) |
 | --- | --- | --- | --- |
