@@ -219,7 +219,7 @@ that checkout.
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 29 of 30, 15 of 20 by the testbench alone (17 of 20 with the counter testbench) |
 | Coverage | 90% of lines and branches | 100% of lines, 98.7% of branches | 100% of lines, 97.5% of branches |
 | Planted faults | every serious case of the review fails a test | 5 of 5 | 2 of 2 (P2 and P4) |
-| CI | near 20 minutes | 1,308 s | 1,178 s, with a layout build sharing the machine |
+| CI | near 20 minutes | 1,308 s | 1,178 s and 1,615 s, with a layout build or a sign-off run sharing the machine |
 
 Power by group at TT (mW, `make power-breakdown`; release 1.1 from run 017):
 
@@ -301,7 +301,8 @@ make room for release 1.2's, as release 1.0's had for the grade: the grade's
 layout is signed off, its stage inputs cannot change unseen, and `make
 signoff` still runs all of its checks. On a clean checkout of b3b4368 with
 an empty `HOME` it passed 21 of 21 steps in 1,178 s, with a layout build and
-a slack run sharing the machine (run 019); the sign-off command on the sources
+a slack run sharing the machine, and on 372e6b2 in 1,615 s, with the release
+run's sign-off sharing it (run 019); the sign-off command on the sources
 (357 s) and release 1.2's early sign-off (386 s) take nearly two thirds of it.
 
 | Command | What it does |
