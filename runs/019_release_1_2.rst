@@ -116,5 +116,10 @@ at FF (every register at least 30.5 ps). ``make LP=1 handoff-readback`` and
 ``handoff-readback-committed`` passed 58 of 58 items each, with no arc
 optimistic and none more than 2.09 ps pessimistic.
 
-Not run here: the ``--release`` run of ``signoff/oqb_lp.toml`` (README, Open
-items).
+``signoff run signoff/oqb_lp.toml --release --out
+build/signoff/oqb-lp-release`` on the same build then ended in SIGNOFF PASS
+with nothing open (31 checks passed, the record 20 of 20 among them; frozen,
+antenna and levels not applicable).
+
+CI on a clean checkout of 372e6b2 (this run's documents on 0cfd93c) passed 21
+of 21 steps in 1,615 s, with the release run's sign-off sharing the machine.

@@ -39,8 +39,9 @@ stand. Its release run 019 built it from a clean checkout of 89a2c82 (views
 ended in SIGNOFF PASS (30 checks passed; frozen, antenna, levels and record
 not applicable), and the own checks, the spare cells' among them, passed.
 Over the workload release 1.2 draws 42.89 mW against release 1.1's
-73.90 mW, and over the workload's burst 64.73 mW against 80.38 mW. The `--release` run of `signoff/oqb_lp.toml` has not been made yet
-(Open items).
+73.90 mW, and over the workload's burst 64.73 mW against 80.38 mW. `signoff run signoff/oqb_lp.toml --release --out
+build/signoff/oqb-lp-release` on the same build then ended in SIGNOFF PASS
+with nothing open (31 checks passed, the record among them).
 
 **Release 2.0, the 1 GHz grade.** Release 2.0 is release 1.1's function
 closed again as a new layout at 1,000 ps for the chip's faster bin, in the
@@ -348,10 +349,6 @@ Nothing is listed in `signoff/pending`, and there is no `tb/pending` (the
 testbench is locked for release 2.0 with a pending list of its own that the
 project does not copy). These limits stand:
 
-- Release 1.2's `--release` run of `signoff/oqb_lp.toml` has not been made:
-  its `--record` run (run 019) was the last that this session could finish,
-  so release 1.2 is signed off by that run and its own checks, and its release
-  bars remain to be run on a clean checkout.
 - Release 1.2's mutants check leaves mutant 104 alive (bit 3 of
   `expect_beats[11]` in the row capture stuck at 1, which keeps row 11's
   capture window open), with 9, 100 and 102 as in release 1.1 (9 is the clock
