@@ -23,7 +23,8 @@ prove_equal = python3 $(EQUIV_SCRIPT) --platform $(1) --netlist $(2) --work $(3)
 	--threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S)
 
 # $(call compare_rtl,manifest,work folder,earlier sources,later sources,clocks,held inputs,macro/clock/enable,instances)
+# with the last two empty where no clock gate is stated
 RTL_COMPARE_SCRIPT := tools/eqcheck/compare_rtl.py
 compare_rtl = python3 $(RTL_COMPARE_SCRIPT) --platform $(1) --work $(2) --top $(DESIGN_TOP) --golden $(3) --candidate $(4) \
-	$(foreach clock,$(5),--clock $(clock)) $(foreach pair,$(6),--hold $(pair)) --gated-clock $(7) --gated-count $(8) \
+	$(foreach clock,$(5),--clock $(clock)) $(foreach pair,$(6),--hold $(pair)) $(if $(7),--gated-clock $(7) --gated-count $(8)) \
 	--threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Proves one release's RTL equal to another's with eqcheck, register by register, with a clock
-gate before the clock pin of each named macro as the one stated difference."""
+gate before the clock pin of each named macro as the one stated difference, if one is named."""
 
 import argparse
 import json
@@ -86,9 +86,9 @@ def main():
     parser.add_argument("--golden", nargs="+", required=True, help="sources of the earlier release")
     parser.add_argument("--candidate", nargs="+", required=True, help="sources of the later release")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--gated-clock", required=True, metavar="MACRO/CLOCK/ENABLE",
+    parser.add_argument("--gated-clock", metavar="MACRO/CLOCK/ENABLE",
                         help="macro whose clock pin is gated by its own enable pin")
-    parser.add_argument("--gated-count", type=int, required=True, help="instances of that macro")
+    parser.add_argument("--gated-count", type=int, default=0, help="instances of that macro")
     parser.add_argument("--gate", default="ICGx1_ASAP7_75t_R/u_gate.u_icg", metavar="CELL/INSTANCE",
                         help="gate cell, and its instance beside the macro")
     parser.add_argument("--test-enable", default="scan_en")
@@ -114,13 +114,14 @@ def main():
               work / "candidate.log")
 
     # the stated difference goes into the golden
-    macro, clock_pin, enable_pin = arguments.gated_clock.split("/")
-    golden = (inputs / "golden.gates.v").read_text()
-    golden, gated = state_gates(golden, macro, clock_pin, enable_pin, arguments.gate.split("/", 1),
-                                arguments.test_enable, arguments.gated_count)
-    (inputs / "golden.gates.v").write_text(golden)
-    for path in gated:
-        print(f"compare: stated difference: {path}.{clock_pin} behind a clock gate enabled by {enable_pin}")
+    if arguments.gated_clock:
+        macro, clock_pin, enable_pin = arguments.gated_clock.split("/")
+        golden = (inputs / "golden.gates.v").read_text()
+        golden, gated = state_gates(golden, macro, clock_pin, enable_pin, arguments.gate.split("/", 1),
+                                    arguments.test_enable, arguments.gated_count)
+        (inputs / "golden.gates.v").write_text(golden)
+        for path in gated:
+            print(f"compare: stated difference: {path}.{clock_pin} behind a clock gate enabled by {enable_pin}")
 
     held = dict(pair.split("=", 1) for pair in arguments.hold)
     job = [
