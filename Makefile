@@ -41,6 +41,7 @@ include tb/columns.mk
 include tb/counters.mk
 include model/model.mk
 include eco/eco.mk
+include eco/metal/metal.mk
 include checks/own.mk
 include checks/checks.mk
 include checks/power.mk

@@ -6,8 +6,10 @@ egress column and delivers them to that column's egress port. Cells are
 written into a shared pool of ``NUM_BANKS`` single-port banks, linked into one
 queue per ingress row, and read out one cell every eight cycles. This document
 gives what is seen at the ports and what the configuration registers hold,
-fully enough to verify the block from its pins. It covers releases 1.0 and
-1.1, which differ only in opcode 3 of the control cells (see Release 1.1).
+fully enough to verify the block from its pins. It covers releases 1.0 to
+1.3. Release 1.1 adds opcode 3 of the control cells, release 1.2 has release
+1.1's ports and function, and release 1.3 takes a cap value above the pool
+size as the pool size (see Release 1.1 and Release 1.3).
 
 Cycles are counted in periods of ``clk``. Cycle *n* is the period that begins
 with rising edge *n*. An input is sampled at the rising edge that ends the
@@ -469,3 +471,51 @@ The new caps govern every allocation from cycle *E* + 2 on, as for opcode 1.
 A grant made under the old caps stands and counts against the new cap of its
 input. An input whose count is at or above the new cap loses no cell, and it
 is not granted again until its count falls below the cap.
+
+Release 1.3
+-----------
+
+Release 1.2 has the ports and function of release 1.1. Release 1.3 changes
+one thing, the handling of a ``value`` above the pool size by opcodes 1 and
+3. The chip's driver writes 4095, every bit of the field, for an input
+without a limit, and releases 1.0 to 1.2 answer that command with status 2
+and keep the old cap. Release 1.3 takes any ``value`` above *P* as *P*.
+
+.. list-table:: Opcodes 1 and 3 in release 1.3
+   :header-rows: 1
+   :widths: 22 34 10 34
+
+   * - ``value``
+     - Caps written
+     - Status
+     - Reply beat 2, bits 31:16
+   * - 0
+     - None
+     - 2
+     - ``cap[target]``, unchanged
+   * - 1 to *P*
+     - ``value``
+     - 0
+     - ``value``
+   * - *P* + 1 to 4095
+     - *P*
+     - 0
+     - *P*
+
+Opcode 1 writes ``cap[target]`` and opcode 3 writes every ``cap[i]``, as
+before. The whole 12-bit field is compared with *P*, so a value whose low
+nine bits are below *P* (512, for example) also sets *P*. Beat 0 of the reply
+carries the command's ``value`` as it was sent (4095, for example), while
+beat 2 gives ``cap[target]`` after the command. Only the last row of the
+table differs from release 1.2.
+
+Opcode 2 and the undefined opcodes behave as in release 1.2 whatever their
+``value``. Opcode 2 is answered with status 0 and writes no cap, and an
+undefined opcode is answered with status 1. The reply's other fields, and the
+cycle *E* + 2 from which a new cap governs allocations, are as in release 1.1.
+
+An input that is held at its old cap becomes eligible at the allocation of
+cycle *E* + 2 if the new cap is above its count. It is then granted in cycle
+*E* + 3 if its request was high in cycle *E*, it was last granted in cycle
+*E* - 5 or earlier, no eligible requester lies ahead of it and a bank is
+available.

@@ -1,0 +1,200 @@
+# Release 1.3: release 1.2's function with cap values above the pool size
+# taken as the pool size, made as a metal-only ECO on release 1.2's routed
+# database with its spare cells. Its sources are release 1.2's patched copy
+# with the patches in eco/metal/ on top; it is built into build/metal.
+
+METAL_DIR := build/metal
+METAL_SRC := $(METAL_DIR)/src
+METAL_DESIGN := eco/metal/design.json
+METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
+METAL_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL_DESIGN)"))["files"]))')
+METAL_TB := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL_DESIGN)"))["bench"]["files"]))')
+
+# release 1.2's build, which release 1.3 starts from
+METAL_BASE := build/lp
+METAL_BASE_LAYOUT := $(METAL_BASE)/layout
+
+METAL_BENCH_RUNS := $(filter-out control+every_cap,$(ECO_BENCH_RUNS)) control+every_cap+driver_cap
+
+.PHONY: metal-src metal-bench metal-bench-sim metal-columns metal-counters
+
+# The copy is remade on every call from release 1.2's patched copy, and a
+# file is replaced only where its content changed, as for release 1.1.
+metal-src:
+	$(MAKE) --no-print-directory LP=1 lp-src
+	rm -rf $(METAL_SRC).new
+	mkdir -p $(METAL_SRC).new
+	cp -r $(METAL_BASE)/src/. $(METAL_SRC).new/
+	for patch in $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SRC).new < $$patch || exit 1; done
+	mkdir -p $(METAL_SRC)
+	cd $(METAL_SRC).new && find . -type f | while read file; do \
+		cmp -s $$file ../src/$$file || { mkdir -p ../src/$$(dirname $$file) && cp $$file ../src/$$file; }; done
+	cd $(METAL_SRC) && find . -type f | while read file; do test -e ../src.new/$$file || rm $$file; done
+	rm -rf $(METAL_SRC).new
+
+$(METAL_RTL) $(METAL_TB): metal-src
+	@test -f $@
+
+# release 1.3's testbench runs, in two states and in four
+METAL_BENCH_VARS = BENCH_DESIGN=$(METAL_DESIGN) BENCH_DIR=$(METAL_DIR)/bench BENCH_RUNS="$(METAL_BENCH_RUNS)"
+
+metal-bench: metal-src
+	$(MAKE) --no-print-directory bench $(METAL_BENCH_VARS)
+
+metal-bench-sim: metal-src
+	$(MAKE) --no-print-directory bench-sim $(METAL_BENCH_VARS)
+
+metal-columns: metal-src
+	$(MAKE) --no-print-directory columns columns-sim BENCH_DESIGN=$(METAL_DESIGN) COLUMNS_DIR=$(METAL_DIR)/columns
+
+metal-counters: metal-src
+	$(MAKE) --no-print-directory counters BENCH_DESIGN=$(METAL_DESIGN) COUNTERS_DIR=$(METAL_DIR)/counters
+
+# The patched RTL synthesized as release 1.2's is, but with the configuration
+# unit's changed signals kept as nets, so that the mapping can find them; the
+# same is done to release 1.2's own RTL as the mapping's guide to the old
+# functions. The first is also the resynthesized netlist of the equivalence.
+METAL_PLATFORM := $(METAL_BASE)/platform
+METAL_SYNTH_DIR := $(METAL_DIR)/synth
+METAL_GUIDE_DIR := $(METAL_DIR)/guide
+METAL_KEPT := value value_ok value_capped set_cap set_every_cap
+METAL_KEEP = sed -E -i 's/^(\s*)logic(\s+(\[[^]]*\]\s*)?($(subst $(space),|,$(METAL_KEPT)));)/\1(* keep *) logic\2/'
+space := $(subst ,, )
+
+.PHONY: metal-synth metal-guide
+
+metal-synth: $(METAL_SYNTH_DIR)/$(DESIGN_TOP).v
+metal-guide: $(METAL_GUIDE_DIR)/$(DESIGN_TOP).v
+
+# under LP=1 the platform is this build's own and its rule is flow/frontend.mk's
+ifeq ($(LP),)
+$(METAL_PLATFORM)/platform.mk:
+	$(MAKE) --no-print-directory LP=1 platform
+endif
+
+# $(call metal_synthesize,sources folder,out folder)
+define metal_synthesize
+	rm -rf $(2)
+	mkdir -p $(2)/src
+	cp -r $(1)/rtl $(2)/src/
+	$(METAL_KEEP) $(2)/src/rtl/oqb_config.sv
+	test $$(grep -c '(\* keep \*)' $(2)/src/rtl/oqb_config.sv) -ge 4
+	$(call synthesize,$(METAL_PLATFORM)/platform.tcl,$(2),$(DESIGN_TOP),$(FUNC_SDC),$(patsubst $(1)/%,$(2)/src/%,$(filter $(1)/rtl/%,$(3))))
+	cat $(2)/summary.txt
+endef
+
+$(METAL_SYNTH_DIR)/$(DESIGN_TOP).v: $(METAL_PLATFORM)/platform.mk $(METAL_RTL) $(METAL_DESIGN) $(SDC_FILES) $(SYNTH_SCRIPT)
+	$(call metal_synthesize,$(METAL_SRC),$(METAL_SYNTH_DIR),$(METAL_RTL))
+
+METAL_BASE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("lp/design.json"))["files"]))')
+
+$(METAL_GUIDE_DIR)/$(DESIGN_TOP).v: $(METAL_PLATFORM)/platform.mk $(METAL_BASE_RTL) lp/design.json $(SDC_FILES) $(SYNTH_SCRIPT)
+	$(call metal_synthesize,$(METAL_BASE)/src,$(METAL_GUIDE_DIR),$(METAL_BASE_RTL))
+
+# The mapping of the change onto release 1.2's spare cells, from its routed
+# netlist for the ECO, or from its placed netlist in CI (METAL_MAP_FROM=place),
+# where it checks the logic of the edit alone.
+METAL_MAP_FROM ?= final
+METAL_MAP_DIR := $(METAL_DIR)/map_$(METAL_MAP_FROM)
+METAL_MAP_NETLIST := $(METAL_BASE_LAYOUT)/$(if $(filter place,$(METAL_MAP_FROM)),3_place,final).v
+METAL_MAP_DEF := $(METAL_BASE_LAYOUT)/$(if $(filter place,$(METAL_MAP_FROM)),3_place,final).def
+# release 1.2's signals that release 1.3's patch replaces, each with the one
+# that takes its place in the cap and reply cap writes
+METAL_REPLACED := u_config.set_cap=u_config.set_cap u_config.set_every_cap=u_config.set_every_cap \
+	u_config.value=u_config.value_capped
+METAL_MAP = python3 eco/metal/map.py --liberty '$(METAL_PLATFORM)/lib/SS/*.lib' \
+	--before $(METAL_MAP_NETLIST) --before-registers $(METAL_BASE)/synth/registers.tsv \
+	--after $(METAL_SYNTH_DIR)/$(DESIGN_TOP).v --after-registers $(METAL_SYNTH_DIR)/registers.tsv \
+	--guide $(METAL_GUIDE_DIR)/$(DESIGN_TOP).v --guide-registers $(METAL_GUIDE_DIR)/registers.tsv \
+	--replace $(METAL_REPLACED) --def $(METAL_MAP_DEF) --hold scan_en=0 test_mode=0
+
+.PHONY: metal-map metal-map-selftest
+
+metal-map: $(METAL_MAP_DIR)/edits.tcl
+
+$(METAL_MAP_DIR)/edits.tcl: eco/metal/map.py eco/cones.py $(METAL_MAP_NETLIST) $(METAL_MAP_DEF) $(METAL_SYNTH_DIR)/$(DESIGN_TOP).v \
+		$(METAL_GUIDE_DIR)/$(DESIGN_TOP).v
+	mkdir -p $(METAL_MAP_DIR)
+	$(METAL_MAP) --out $(METAL_MAP_DIR)/map.json --tcl $@.new > $(METAL_MAP_DIR)/map.log 2> $(METAL_MAP_DIR)/map_time.log \
+		|| { tail -n 20 $(METAL_MAP_DIR)/map.log; exit 1; }
+	grep -v "^map: substitution" $(METAL_MAP_DIR)/map.log | tail -n 30
+	mv $@.new $@
+
+# The ECO stage on release 1.2's final database, once its rebuild equals the
+# digest: connection edits, the changed nets routed again, extraction. Its
+# rules run under LP=1, with release 1.2's settings and platform.
+METAL_LAYOUT := $(METAL_DIR)/layout
+METAL_EDITS := $(METAL_DIR)/map_final/edits.tcl
+
+.PHONY: metal-layout metal-timing metal-gds
+
+metal-layout:
+	$(MAKE) --no-print-directory LP=1 metal-base-check
+	$(MAKE) --no-print-directory metal-map
+	$(MAKE) --no-print-directory LP=1 $(METAL_LAYOUT)/final.odb
+
+metal-timing: metal-layout
+	$(MAKE) --no-print-directory LP=1 $(METAL_LAYOUT)/timing_func.rpt $(METAL_LAYOUT)/timing_shift.rpt
+
+metal-gds: metal-layout
+	$(MAKE) --no-print-directory LP=1 $(METAL_LAYOUT)/final.gds $(METAL_LAYOUT)/final.png
+
+ifneq ($(LP),)
+METAL_ENV = $(BACKEND_ENV) METAL_START=$(LAYOUT_DIR)/7_eco.odb METAL_EDITS=$(METAL_EDITS) METAL_DIR=$(METAL_LAYOUT) \
+	SDC_FILE=constraints/func.sdc
+
+$(METAL_LAYOUT)/final.sum: $(LAYOUT_DIR)/7_eco.odb $(METAL_EDITS) FORCE
+	$(call refresh_sum,eco/metal/metal_eco.tcl $(BACKEND_COMMON) $(LAYOUT_DIR)/7_eco.odb $(METAL_EDITS),$(METAL_ENV))
+
+$(METAL_LAYOUT)/final.odb $(METAL_LAYOUT)/final.def $(METAL_LAYOUT)/final.v $(METAL_LAYOUT)/final.spef \
+		$(METAL_LAYOUT)/touched_nets.txt &: $(METAL_LAYOUT)/final.sum
+	env $(METAL_ENV) $(call run_layout,eco/metal/metal_eco.tcl,$(METAL_LAYOUT)/metal_eco.log,$(ROUTE_THREADS))
+	grep "^metal eco:" $(METAL_LAYOUT)/metal_eco.log
+
+$(METAL_LAYOUT)/timing_%.rpt: $(METAL_LAYOUT)/final.odb eco/metal/metal_timing.tcl constraints/%.sdc
+	env $(METAL_ENV) SDC_FILE=constraints/$*.sdc \
+		$(call run_layout,eco/metal/metal_timing.tcl,$(METAL_LAYOUT)/timing_$*.log,$(LAYOUT_THREADS))
+	head -n 8 $@
+
+$(METAL_LAYOUT)/final.gds: $(METAL_LAYOUT)/final.def flow/gds.py $(PLATFORM_MANIFEST)
+	$(KLAYOUT_PYTHON) flow/gds.py --platform $(PLATFORM_MANIFEST) --def $< --gds $@ \
+		> $(METAL_LAYOUT)/final_gds.log 2>&1 || { tail -n 20 $(METAL_LAYOUT)/final_gds.log; exit 1; }
+
+$(METAL_LAYOUT)/final.png: $(METAL_LAYOUT)/final.def flow/picture.py $(PLATFORM_MANIFEST)
+	$(KLAYOUT_PYTHON) flow/picture.py --platform $(PLATFORM_MANIFEST) --def $< --png $@ \
+		> $(METAL_LAYOUT)/final_picture.log 2>&1 || { tail -n 20 $(METAL_LAYOUT)/final_picture.log; exit 1; }
+endif
+
+include eco/metal/handoff.mk
+include eco/metal/base.mk
+include eco/metal/proof.mk
+
+# CI's check of the edit's logic: the mapping on release 1.2's placed
+# database, its edits applied there, the edited netlist proved equal to
+# release 1.3's RTL and its constraints and taps run early. The placed
+# netlist has none of the routed database's buffers, tree and hold cells, so
+# the loads and timing of the edit come from the routed ECO alone.
+METAL_PLACED := $(METAL_DIR)/place
+
+.PHONY: metal-place-edit metal-equivalence metal-early
+
+metal-place-edit:
+	$(MAKE) --no-print-directory LP=1 place
+	$(MAKE) --no-print-directory metal-map METAL_MAP_FROM=place
+	$(MAKE) --no-print-directory LP=1 $(METAL_PLACED)/3_place.v
+
+metal-equivalence: metal-place-edit metal-synth
+	$(call prove_equal,$(METAL_PLATFORM)/platform.mk,$(METAL_PLACED)/3_place.v,$(METAL_PLACED)/equivalence,$(METAL_SYNTH_DIR)/stages,$(EQUIV_CLOCKS),$(EQUIV_HELD),$(EQUIV_REMOVED)) \
+		--design $(METAL_DESIGN)
+
+metal-early: metal-place-edit
+	signoff run signoff/oqb_metal.toml --early $(METAL_PLACED)/3_place.def --out $(BUILD)/signoff/metal_early
+
+ifneq ($(LP),)
+$(METAL_PLACED)/3_place.v $(METAL_PLACED)/3_place.def &: $(LAYOUT_DIR)/3_place.odb $(METAL_DIR)/map_place/edits.tcl \
+		eco/metal/metal_place.tcl eco/metal/metal_procs.tcl
+	mkdir -p $(METAL_PLACED)
+	env $(METAL_ENV) METAL_START=$(LAYOUT_DIR)/3_place.odb METAL_EDITS=$(METAL_DIR)/map_place/edits.tcl METAL_DIR=$(METAL_PLACED) \
+		$(call run_layout,eco/metal/metal_place.tcl,$(METAL_PLACED)/metal_place.log,$(LAYOUT_THREADS))
+	grep "^metal eco:" $(METAL_PLACED)/metal_place.log
+endif
