@@ -98,15 +98,15 @@ METAL_MAP_FROM ?= final
 METAL_MAP_DIR := $(METAL_DIR)/map_$(METAL_MAP_FROM)
 METAL_MAP_NETLIST := $(METAL_BASE_LAYOUT)/$(if $(filter place,$(METAL_MAP_FROM)),3_place,final).v
 METAL_MAP_DEF := $(METAL_BASE_LAYOUT)/$(if $(filter place,$(METAL_MAP_FROM)),3_place,final).def
-# release 1.2's signals that release 1.3's patch replaces, each with the one
-# that takes its place in the cap and reply cap writes
-METAL_REPLACED := u_config.set_cap=u_config.set_cap u_config.set_every_cap=u_config.set_every_cap \
-	u_config.value=u_config.value_capped
+# The value bits that the cap and reply cap writes read are replaced by the
+# clamped ones for those loads alone, so that the range check and every other
+# reader stay on the unclamped nets. The set decisions are left to the search.
+METAL_REPLACED := u_config.value=u_config.value_capped@register:u_config/cap[+register:u_config/reply_cap[
 METAL_MAP = python3 eco/metal/map.py --liberty '$(METAL_PLATFORM)/lib/SS/*.lib' \
 	--before $(METAL_MAP_NETLIST) --before-registers $(METAL_BASE)/synth/registers.tsv \
 	--after $(METAL_SYNTH_DIR)/$(DESIGN_TOP).v --after-registers $(METAL_SYNTH_DIR)/registers.tsv \
 	--guide $(METAL_GUIDE_DIR)/$(DESIGN_TOP).v --guide-registers $(METAL_GUIDE_DIR)/registers.tsv \
-	--replace $(METAL_REPLACED) --def $(METAL_MAP_DEF) --hold scan_en=0 test_mode=0
+	--replace $(foreach item,$(METAL_REPLACED),'$(item)') --def $(METAL_MAP_DEF) --hold scan_en=0 test_mode=0
 
 .PHONY: metal-map metal-map-selftest
 
@@ -198,3 +198,59 @@ $(METAL_PLACED)/3_place.v $(METAL_PLACED)/3_place.def &: $(LAYOUT_DIR)/3_place.o
 		$(call run_layout,eco/metal/metal_place.tcl,$(METAL_PLACED)/metal_place.log,$(LAYOUT_THREADS))
 	grep "^metal eco:" $(METAL_PLACED)/metal_place.log
 endif
+
+# The mapping's loop refusal: its edit with one spare gate's input moved to
+# that gate's own output must be refused, and the edit as written must pass.
+METAL_LOOP_CASE := $(METAL_MAP_DIR)/looped_edits.tcl
+
+metal-map-selftest: $(METAL_MAP_DIR)/edits.tcl
+	python3 -c 'import re, sys; lines = open(sys.argv[1]).read().splitlines(); \
+		outputs = [re.findall(r"\{([^}]*)\}", line) + [line.split()[2]] for line in lines if line.startswith("metal_connect") and line.split()[2] == "Y"]; \
+		instance, net = outputs[0][0], outputs[0][1]; \
+		inputs = [index for index, line in enumerate(lines) if line.startswith("metal_connect {" + instance + "} ") and line.split()[2] != "Y"]; \
+		index = inputs[0]; pin = lines[index].split()[2]; \
+		lines[index] = "metal_connect {" + instance + "} " + pin + " {" + net + "}"; \
+		open(sys.argv[2], "w").write("\n".join(lines) + "\n"); print("looped edit:", lines[index])' $< $(METAL_LOOP_CASE)
+	$(METAL_MAP) --check $< --out $(METAL_MAP_DIR)/check.json --tcl /dev/null > $(METAL_MAP_DIR)/check.log 2>&1 \
+		|| { tail -n 5 $(METAL_MAP_DIR)/check.log; echo "the written edit failed its check"; exit 1; }
+	tail -n 1 $(METAL_MAP_DIR)/check.log
+	if $(METAL_MAP) --check $(METAL_LOOP_CASE) --out $(METAL_MAP_DIR)/check_loop.json --tcl /dev/null \
+		> $(METAL_MAP_DIR)/check_loop.log 2>&1; then echo "a looped edit passed the mapping's check"; exit 1; fi
+	grep "refused: an edit's output reaches its own inputs" $(METAL_MAP_DIR)/check_loop.log
+	@echo "mapping check: passes on the written edit and refuses a looped one"
+
+# CI maps on the placed database
+.PHONY: metal-map-selftest-placed
+metal-map-selftest-placed: metal-place-edit
+	$(MAKE) --no-print-directory metal-map-selftest METAL_MAP_FROM=place
+
+# Release 1.3's own checks beside the sign-off command: its base against the
+# digest, the GDS XOR against release 1.2's, its scan chains and reset on the
+# ECO netlist, and the one-sided read-back of its built and committed views.
+METAL_OWN_CHECKS := metal-base-check metal-xor metal-check-scan metal-check-reset-x metal-handoff-readback \
+	metal-handoff-readback-committed
+
+.PHONY: metal-own-checks metal-check-scan metal-check-reset-x signoff-metal
+
+metal-check-scan:
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(METAL_LAYOUT)/final.v CHECKS_DIR=$(METAL_DIR)/checks
+
+metal-check-reset-x:
+	$(MAKE) --no-print-directory check-reset-x CHECK_RTL_FILES='$(METAL_RTL)' CHECKS_DIR=$(METAL_DIR)/checks \
+		RESET_X_NETLISTS='$(METAL_SYNTH_DIR)/$(DESIGN_TOP).v $(METAL_LAYOUT)/final.v'
+
+metal-own-checks:
+	@failed=0; \
+	for step in $(METAL_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "own check failed: $$step"; }; \
+	done; \
+	test $$failed -eq 0
+
+# release 1.3 alone: its ECO, views and synthesis, its sign-off run and its
+# own checks (SIGNOFF_ARGS=--record renews the record)
+signoff-metal:
+	$(MAKE) --no-print-directory metal-gds metal-timing metal-handoff metal-synth
+	@status=0; \
+	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory metal-own-checks || status=1; \
+	exit $$status
