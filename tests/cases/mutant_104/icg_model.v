@@ -1,0 +1,18 @@
+// The kit's clock gate cell, as its function reads: a latch open while CLK is
+// low holds ENA or SE, and GCLK is CLK with that latch.
+module ICGx1_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latched;
+
+  always @*
+    if (!CLK)
+      enable_latched = ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
