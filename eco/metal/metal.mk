@@ -181,17 +181,18 @@ METAL_PLACED := $(METAL_DIR)/place
 metal-place-edit:
 	$(MAKE) --no-print-directory LP=1 place
 	$(MAKE) --no-print-directory metal-map METAL_MAP_FROM=place
-	$(MAKE) --no-print-directory LP=1 $(METAL_PLACED)/3_place.v
+	$(MAKE) --no-print-directory LP=1 $(METAL_PLACED)/final.v
 
+# the sign-off command's equivalence of the edited placed netlist with the
+# resynthesized patched RTL and with that RTL
 metal-equivalence: metal-place-edit metal-synth
-	$(call prove_equal,$(METAL_PLATFORM)/platform.mk,$(METAL_PLACED)/3_place.v,$(METAL_PLACED)/equivalence,$(METAL_SYNTH_DIR)/stages,$(EQUIV_CLOCKS),$(EQUIV_HELD),$(EQUIV_REMOVED)) \
-		--design $(METAL_DESIGN)
+	signoff run $(METAL_SIGNOFF_CONFIG) -D layout=$(METAL_PLACED) --only equiv,rtl --out $(BUILD)/signoff/metal_placed
 
 metal-early: metal-place-edit
-	signoff run signoff/oqb_metal.toml --early $(METAL_PLACED)/3_place.def --out $(BUILD)/signoff/metal_early
+	signoff run $(METAL_SIGNOFF_CONFIG) --early $(METAL_PLACED)/final.def --out $(BUILD)/signoff/metal_early
 
 ifneq ($(LP),)
-$(METAL_PLACED)/3_place.v $(METAL_PLACED)/3_place.def &: $(LAYOUT_DIR)/3_place.odb $(METAL_DIR)/map_place/edits.tcl \
+$(METAL_PLACED)/final.v $(METAL_PLACED)/final.def &: $(LAYOUT_DIR)/3_place.odb $(METAL_DIR)/map_place/edits.tcl \
 		eco/metal/metal_place.tcl eco/metal/metal_procs.tcl
 	mkdir -p $(METAL_PLACED)
 	env $(METAL_ENV) METAL_START=$(LAYOUT_DIR)/3_place.odb METAL_EDITS=$(METAL_DIR)/map_place/edits.tcl METAL_DIR=$(METAL_PLACED) \

@@ -8,6 +8,6 @@ source $::env(METAL_EDITS)
 if {[lsort [cell_record]] ne $cells_before} {
   error "metal eco: a cell was added, removed, moved or resized"
 }
-write_def $::env(METAL_DIR)/3_place.def
-write_verilog $::env(METAL_DIR)/3_place.v
+write_def $::env(METAL_DIR)/final.def
+write_verilog $::env(METAL_DIR)/final.v
 puts "metal eco: edits applied to the placed database"

@@ -70,3 +70,13 @@ foreach net $nets {
   report_checks -through $net -path_delay max -corner SS -fields {fanout cap slew} -digits 1 >> $out
 }
 puts [read [open $out]]
+
+# each spare cell's new output: its loads and extracted capacitance at SS
+set loads_file $::env(METAL_DIR)/spare_loads_$mode.rpt
+close [open $loads_file w]
+foreach net $nets {
+  set drivers [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] == 1 && [string match spare_* [get_full_name [get_cells -of_objects $drivers]]]} {
+    report_net -corner SS -digits 2 [get_full_name $net] >> $loads_file
+  }
+}
