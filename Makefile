@@ -2,6 +2,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/oqb.toml
 ECO_SIGNOFF_CONFIG := signoff/oqb_eco.toml
 LP_SIGNOFF_CONFIG := signoff/oqb_lp.toml
+METAL_SIGNOFF_CONFIG := signoff/oqb_metal.toml
 
 # the installed flow, which holds the kit
 FLOW_HOME ?= /opt/orfs/flow
@@ -46,6 +47,7 @@ include checks/own.mk
 include checks/checks.mk
 include checks/power.mk
 include checks/spare.mk
+include checks/mutant_104.mk
 include flow/stage_inputs.mk
 ifneq ($(GRADE),)
 include grade/stages.mk
@@ -54,19 +56,22 @@ ifneq ($(LP),)
 include lp/stages.mk
 endif
 
-# reference model, of release 1.0 and of release 1.1
-model-test: eco-src
+# reference model, of releases 1.0, 1.1 and 1.3
+model-test: eco-src metal-src
 	python3 -m pytest -q model
 	python3 -m pytest -q $(ECO_SRC)/model
+	python3 -m pytest -q $(METAL_SRC)/model
 
 # Sign-off subsets that need only the sources and the variant platform.
-# Coverage and mutants run on release 1.2, whose RTL is the one that changes.
-ci-signoff: $(PLATFORM_MANIFEST) eco-src
+# Coverage and mutants run on release 1.3, whose RTL is the one that changes.
+ci-signoff: $(PLATFORM_MANIFEST) eco-src metal-src
 	$(MAKE) --no-print-directory LP=1 lp-src platform
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_eco || status=1; \
-	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_lp || status=1; \
+	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_lp || status=1; \
+	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_metal \
+		|| status=1; \
 	exit $$status
 
 # constraints and taps on the placed design
@@ -87,17 +92,21 @@ grade-%:
 lp-%:
 	$(MAKE) --no-print-directory LP=1 $*
 
-# Every landing: sources and benches of releases 1.0, 1.1 and 1.2, the stage
-# inputs of releases 1.0, 1.1 and 2.0 held to their record, and release 1.2's
-# flow through placement with its equivalence (against its own sources and
-# against release 1.1's), early sign-off and own checks. The grade's placement,
-# equivalence and early sign-off are left to make signoff, as release 1.0's
-# are: their stage inputs cannot change unseen, and release 1.2 is the layout
-# that changes.
+# Every landing: sources and benches of releases 1.0 to 1.3, the stage inputs
+# of releases 1.0, 1.1, 2.0 and 1.2 held to their record, and release 1.2's
+# flow through placement with its equivalence and own checks. Release 1.3 adds
+# its proof against release 1.2's RTL, the mapping of its edit on release
+# 1.2's placed database, the edited netlist's equivalence with its RTL and the
+# early sign-off on that database, which also covers release 1.2's placement;
+# this checks the logic of the edit alone. The grade's and release 1.0's
+# placement, equivalence and early sign-off are left to make signoff: their
+# stage inputs cannot change unseen.
 CI_STEPS := model-test columns columns-sim counters ci-signoff check-stage-inputs check-stage-inputs-selftest \
 	lp-place lp-check-floorplan check-floorplan-selftest lp-check-vt-placed check-vt-selftest \
-	lp-equivalence lp-rtl-equivalence lp-early lp-check-scan-placed lp-check-scan-selftest lp-check-reset-x \
-	lp-check-reset-x-selftest lp-check-spare-placed check-spare-selftest
+	lp-equivalence lp-rtl-equivalence lp-check-scan-placed lp-check-scan-selftest lp-check-reset-x \
+	lp-check-reset-x-selftest lp-check-spare-placed check-spare-selftest \
+	metal-rtl-proof metal-rtl-proof-selftest mutant-104-proof-selftest metal-equivalence metal-map-selftest-placed \
+	metal-early
 
 ci:
 	@passed=0; failed=0; begin=$$(date +%s); \
@@ -126,8 +135,9 @@ own-checks: final
 SIGNOFF_ARGS ?=
 
 # Release 1.0 first, then the ECO of release 1.1 on its database, then the
-# 1 GHz grade (release 2.0) and the power revision (release 1.2); one sign-off
-# run at a time, because two together exceed the machine's memory.
+# 1 GHz grade (release 2.0), the power revision (release 1.2) and its
+# metal-only fix (release 1.3); one sign-off run at a time, because two
+# together exceed the machine's memory.
 signoff: gds handoff $(SYNTH_DIR)/$(DESIGN_TOP).v eco-gds eco-handoff $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
@@ -136,6 +146,7 @@ signoff: gds handoff $(SYNTH_DIR)/$(DESIGN_TOP).v eco-gds eco-handoff $(ECO_SYNT
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	$(MAKE) --no-print-directory signoff-lp || status=1; \
+	$(MAKE) --no-print-directory signoff-metal || status=1; \
 	exit $$status
 
 # the 1 GHz grade alone: its layout, views and synthesis, its sign-off run and
