@@ -470,3 +470,89 @@ the check or run that covers it.
        cells' purpose.
      - ``make check-spare`` (with its self-test), the scan check and the scan
        shift simulation on release 1.2's layout (own checks, run 019).
+
+Release 1.3 review
+------------------
+
+Release 1.3 takes a cap value above the pool size as the pool size, as a
+metal-only fix on release 1.2 (Design plan, Release 1.3: a metal-only fix on
+release 1.2). Its review worked the clamp, the mapping, the directed run, the
+base-layer rule and the proof through concrete values (384, 385, 448, 511,
+512 and 4095). Each finding below names the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 26 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A clamp at the root of the value nets feeds the range check, which
+       feeds the clamp back, so values 385 to 511 oscillate; split loads may
+       leave an x1 gate with 17 loads.
+     - Serious
+     - Only the loads that reach the cap and ``reply_cap`` registers alone
+       move to the clamped bits; the range check and every other reader stay
+       on the unclamped nets. An existing net that more than one spare gate
+       reads feeds all but the most critical through spare BUFx2 cells, five
+       gates each, and each new driver's load count and wire length are
+       reported.
+     - The mapping's proof of every changed endpoint and its loop refusal,
+       seen to fail on a looped edit (``make metal-map-selftest``, in CI on the
+       placed database); equivalence of the ECO netlist and the electrical
+       check in the sign-off run (run 020).
+   * - M2
+     - The directed run never raises a low cap, so neither the fix nor the
+       fault of a clock gate left on the old range check shows.
+     - Serious
+     - Before each value above *P* the input's cap is set to 8 and the input
+       is driven until its count stands at 8; the count must pass 8 from
+       cycle *E* + 2, and each cap is read back by opcode 2.
+     - ``+test=control+every_cap+driver_cap``, which catches the planted
+       faults ``clamp_truncated`` and ``cap_gate_old_range`` in the faults
+       check (run 020).
+   * - M3
+     - The base layers were compared with a rebuild of release 1.2, not with
+       the masks already made.
+     - Serious
+     - A committed digest of release 1.2's signed-off base layers and placed
+       instances; the ECO stage stops unless the rebuild equals it, and the
+       XOR compares against that base.
+     - ``make metal-base-check``, seen to fail on a base with one cell moved
+       by a site (``make metal-base-check-selftest``); ``make metal-xor``
+       (run 020).
+   * - M4
+     - The RTL-to-RTL proof listed the FIFO status bits as different and so
+       accepted any change to them, such as status 2 for a counter read with
+       value 0.
+     - Serious
+     - Only opcodes 1 and 3 change; the proof holds every register equal
+       under the one assumption that no command of opcode 1 or 3 carries a
+       value above *P*.
+     - ``make metal-rtl-proof`` in CI, seen to fail on opcode 2's status
+       changed and without the assumption (``make metal-rtl-proof-selftest``);
+       fault ``read_counters_status`` in the faults check (run 020).
+   * - M5
+     - The plan's MUX2 spare does not exist; the layout holds an AO22.
+     - Minor
+     - The mapping reads the spare kinds and masters from the spare instances.
+     - The mapping's report of the kinds it read (run 020).
+   * - M6
+     - The clock-gating budget subtracted the latency to the gate rather than
+       the gate and its subtree.
+     - Minor
+     - The budget is the period less the launching register's clock arrival
+       minus the gate's clock arrival, with 5% OCV on both.
+     - The clock-gating check of ``u_config.u_cap_gate.u_icg`` in the
+       sign-off run's slack and in ``make metal-timing`` (run 020).
+   * - M7
+     - CI's mapping on the placed netlist says nothing of the routed edit's
+       loads or timing.
+     - Minor
+     - CI checks the logic of the edit alone, and the documents say so; loads
+       and timing come from the routed ECO in ``make signoff-metal``.
+     - CI steps ``metal-equivalence``, ``metal-map-selftest-placed`` and
+       ``metal-early``; run 020 for the routed edit.

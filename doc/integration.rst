@@ -461,6 +461,61 @@ the tie nets, connects them to the nets that the fix needs and its output to
 the load, and routes those nets again; the spare flop can take a new D and a
 functional clock the same way, and then leaves the scan chain unchanged.
 
+Release 1.3: cap values above the pool size
+-------------------------------------------
+
+Release 1.3 changes one thing for the chip's driver: a Set cap (opcode 1) or
+Set every cap (opcode 3) with a value above *P* = 384 sets the cap, or every
+cap, to *P* with status 0, and reply beat 2 gives 384 (Interface
+specification, Release 1.3). The driver's value 4095 for an input without
+limit therefore works as intended. Releases 1.0 to 1.2 answer such a command
+with status 2 and keep the old cap, and so does release 2.0, the 1 GHz
+grade, which has no spare cells and keeps the old behaviour: a driver that
+serves both bins must still write 384 on release 2.0. Value 0, values 1 to
+*P*, opcode 2 and the undefined opcodes behave as in release 1.2.
+
+Release 1.3 is a metal-only fix on release 1.2's masks. Its base layers (every
+layer below M1, and the cells' places and masters) and M8 and M9 equal release
+1.2's, so a chip that holds release 1.2 takes release 1.3's GDS, netlist, SPEF
+and Liberty views, keeps release 1.1's LEF and pin order, and orders new
+masks for the changed layers alone (listed by the GDS comparison of
+``make metal-xor`` on run 020's layout): M2 to M7 and V1 to V6, twelve
+masks; M1 and every layer below it, V7, M8 and M9 are unchanged. The ports, pins,
+outline, clock tree and scan chains are release 1.2's; no spare flop is used.
+``make metal-handoff`` writes the views into ``build/metal/handoff``, and the
+Liberty views are committed in ``eco/metal/views``.
+
+Spare cells used (run 020's edit, from ``make metal-map``): 16 of the 432
+logic spares, in 7 of the 54 clusters.
+
+.. list-table:: Spare cells used by release 1.3
+   :header-rows: 1
+   :widths: 14 50
+
+   * - Cluster
+     - Cells
+   * - 12
+     - AOI21x1, BUFx2, AO22x1
+   * - 13
+     - AOI21x1, AO22x1
+   * - 14
+     - AOI21x1, AO22x1
+   * - 15
+     - AOI21x1, INVx1, AO22x1
+   * - 16
+     - INVx1, AO22x1
+   * - 18
+     - BUFx2, AO22x1, XOR2x1
+   * - 21
+     - AO22x1
+
+No existing cell is left without a load. The spares left, with the largest
+distance from any point of the core to the nearest one of each kind: AOI21 50
+(39.2 um), BUF 52 (38.7 um), INV 52 (27.5 um), AO22 47 (39.7 um), NAND2 54
+(25.8 um), NOR2 54 (25.8 um), OAI21 54 (25.2 um), XOR2 53 (27.4 um), and the
+54 spare flops and tie cells. The next fix near the configuration unit has
+fewer AO22 and AOI21 cells within reach.
+
 Estimates from the SRAM model
 -----------------------------
 

@@ -1392,3 +1392,110 @@ grows by up to twelve flops against some 1,629. The 594 spare cells are
 from its tie nets to the logic it needs and its output to the load, and
 routes those nets again.
 ``make check-spare`` holds the layout to this plan.
+
+Release 1.3: a metal-only fix on release 1.2
+--------------------------------------------
+
+The chip's driver writes a cap value of 4095 to mean an input without limit.
+Releases 1.0 to 1.2 answer that with status 2 and keep the old cap; release
+1.3 takes any value above *P* = 384 as *P* for opcodes 1 and 3, with status
+0, and changes nothing else (Interface specification, Release 1.3). It is
+made on release 1.2's routed database with release 1.2's spare cells, so the
+product keeps release 1.2's base masks: no cell is added, removed, moved or
+resized, and only connections change, on M1 to M7. Its patches (RTL, model,
+testbench) stand in ``eco/metal/`` and apply to release 1.2's patched copy
+(``make metal-src`` writes ``build/metal/src``). ``make metal-layout`` builds
+it into ``build/metal``, and ``signoff/oqb_metal.toml`` (``oqb-metal``) signs
+it off with the specification's limits and release 1.2's power goal.
+
+RTL change
+~~~~~~~~~~
+
+In ``oqb_config`` the set decisions and status 2 of opcodes 1 and 3 depend on
+``value != 0`` alone, and the cap and ``reply_cap`` writes take
+min(``value``, *P*) in nine bits, from the 12-bit field before it is cut to
+nine bits (512 cut to nine bits is 0). No register is added. The registers
+whose next state changes are the 144 cap flops and the cap group's clock gate
+enable, the 9 ``reply_cap`` flops and the status bits of the 24 egress FIFO
+entries (bit 29). In gates, ``over`` = ``value`` > 384, the clamped bits 8 and
+7 are ``v | over`` and bits 6 to 0 are ``v & !over``; release 1.2 already
+computes ``over`` in its range check.
+
+The start
+~~~~~~~~~
+
+The ECO starts from release 1.2 as signed off. Its layout's digest (each base
+layer of the GDS below M1, merged in tiles of 20 um, and every placed
+instance with master, place and orientation) is committed in
+``eco/metal/base_digest.txt``, taken from run 019's own build. The ECO stage
+rebuilds release 1.2 and ``make metal-base-check`` compares that rebuild with
+the digest first, and stops on any difference: metal drawn for a base that
+differs from the masks already made would not fit them.
+
+The mapping
+~~~~~~~~~~~
+
+``eco/metal/map.py`` maps the change onto the spare cells and writes the
+connection edits. It simulates release 1.2's routed netlist and release
+1.3's RTL resynthesized as release 1.2's is on 4,096 patterns of register
+states and inputs, and finds the endpoints whose function differs, proving
+every other endpoint equal with a solver (178 of 14,162). Both releases are
+also synthesized with the configuration unit's value field and clamped value
+kept as nets, as guides to release 1.2's copies of ``value`` and to the new
+function of each. The edit then proceeds in three steps:
+
+- For each value bit 0 to 8, the loads of release 1.2's copies of that bit
+  that reach only cap and ``reply_cap`` registers move to the clamped bit,
+  built on spare gates from existing nets (an inverted copy gets the
+  complement in one gate). Every other reader, the range check among them,
+  stays on the unclamped nets, so no clamp feeds its own ``over``.
+- The endpoints that still differ (the set decisions, the clock gate's enable
+  and the status) are mended one substitution at a time: a net of release 1.2
+  gets, at all its loads or at one, a function that the resynthesized netlist
+  carries, or the function that it alone would need, built on one spare gate
+  from the nets two gates behind it. Each candidate is judged by the pattern
+  bits that it mends, divided by one plus its gate count, and the endpoints
+  that a round mends on every pattern are proved at once; a round that
+  fails is undone and its counterexamples join the patterns.
+- An existing net that more than one spare gate reads keeps only the reader
+  that reaches the most changed endpoints, and feeds the rest through spare
+  BUFx2 cells, five gates each, that stand by the net's driver; a spare gate
+  with more than six loads drives them through spare buffers too.
+
+Patterns come from the solver as well as at random: an eighth are models of
+each changed endpoint's difference, an eighth models of each value bit and
+clamped bit at both levels. The edited netlist is proved equal to the
+resynthesized one at every changed endpoint and at every endpoint that an
+edited instance reaches; where the proof fails, the solver's
+counterexamples join the patterns and the mapping runs again. An edit whose
+output reaches its own inputs is refused. Spare kinds and masters are read
+from the spare instances (M5), and each new gate takes the free spare of its
+kind that adds the least wire length to its pins.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+``eco/metal/metal_eco.tcl`` loads release 1.2's final database, applies the
+edits as connections (the spare cells and their tie nets are dont_touch, which
+is lifted for each edit and set again), removes the wires of every net whose
+pins changed, routes those nets again incrementally (global, then detailed)
+and extracts. No placement, legalization, sizing, buffering or repair runs;
+the stage stops if any cell was added, removed, moved or resized.
+``make metal-timing`` times the changed paths at SS and FF in both modes from
+the extracted database.
+
+Clock-gating budget
+~~~~~~~~~~~~~~~~~~~
+
+The cap group's clock gate takes ``rst || set_cap || set_every_cap`` at its
+enable, so the new set decision reaches it as well as the cap flops. Its check
+lies at the gate's own clock pin: the budget is the period less the launching
+register's late clock arrival plus the gate's early clock arrival, with 5%
+OCV on both, less the uncertainty and the gate's setup. At SS in function
+(``make metal-timing`` on run 020's layout) that is 1,176 + 227.4 - 340.4 -
+35.0 + 17.9 (reconvergence) - 84.2 = 961.7 ps from the launching clock pin
+to the enable. A cap flop's D pin has more: its clock arrives 51.6 ps after
+the gate's, through the gate and its subtree, and its setup is 23.1 ps
+against the gate's 84.2 ps (M6). The changed paths into the enable therefore
+bind first, and the mapping keeps the set decision's new gate on release
+1.2's own ``over`` net with the clamps behind spare buffers.

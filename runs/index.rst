@@ -189,3 +189,12 @@ that touch the SRAM rest on its typical-only timing view and are estimates.
      - 0
      - 0
      - 9,392
+   * - :doc:`020 <020_release_1_3_first_signoff>`
+     - 6bc3fa8
+     - Release 1.3's first sign-off: the metal-only ECO on release 1.2 with 16 spare cells; 30 checks passed, the record and the rerouted-net bound of 43 failed (47 rerouted); 42.88 mW
+     - +46.7
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 9,392
