@@ -483,7 +483,12 @@ masks for the changed layers alone (listed by the GDS comparison of
 masks; M1 and every layer below it, V7, M8 and M9 are unchanged. The ports, pins,
 outline, clock tree and scan chains are release 1.2's; no spare flop is used.
 ``make metal-handoff`` writes the views into ``build/metal/handoff``, and the
-Liberty views are committed in ``eco/metal/views``.
+Liberty views are committed in ``eco/metal/views``. They carry release 1.0's
+guard band of 0.5 ps again: release 1.2's 1.0 ps covered two reset arcs that
+were optimistic on a layout that release 1.2 later replaced, and on the
+layout that release 1.3 keeps no arc is optimistic at 0.5 ps (run 020). The
+small differences that remain come from the delay calculation of the layout
+tool against OpenSTA on the long, resistive reset nets.
 
 Spare cells used (run 020's edit, from ``make metal-map``): 16 of the 432
 logic spares, in 7 of the 54 clusters.

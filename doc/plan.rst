@@ -1499,3 +1499,19 @@ the gate's, through the gate and its subtree, and its setup is 23.1 ps
 against the gate's 84.2 ps (M6). The changed paths into the enable therefore
 bind first, and the mapping keeps the set decision's new gate on release
 1.2's own ``over`` net with the clamps behind spare buffers.
+
+Result
+~~~~~~
+
+Run 020's edit uses 16 spare cells in 7 clusters near the configuration
+unit: seven AO22x1 as the clamps of bits 0 to 6 (an AND-OR with tied inputs);
+for each of bits 7 and 8 an AOI21x1 with tied inputs that gives ``!over``, a
+second AOI21x1 that gives the clamped bit from release 1.2's inverted copy of
+the bit, and an INVx1 for that copy's loads; two BUFx2 that carry ``over`` to
+the clamps; and one XOR2x1 that gives the zero test as release 1.2's
+``!value_ok`` XOR ``over`` at the two set decisions. No
+existing cell is left without a load. The changed paths meet setup at SS by
+40.7 ps in function (into a cap flop) and by 69.3 ps at the clock gate, and
+hold by 350 ps at SS and 161 ps at FF; the whole block meets setup by 46.7 ps
+and hold by 2.5 ps, as in release 1.2 (Integration notes, Release 1.3, for
+the spares by cluster and the reach of those left).

@@ -155,6 +155,17 @@ ones. The XOR names the masks to order:
 The final mapping script, run again on the same netlists after its last
 change (commit ac587d5), wrote the same 92 connection edits.
 
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of 0c7038c passed 26 of
+26 steps in 1,682 s, above the aim of 20 minutes and release 1.2's 1,615 s.
+Its longest steps were release 1.3's edit on the placed database (mapping,
+edit and equivalence, 705 s, of which the mapping took about 9 minutes), the
+sign-off command on the sources with coverage and mutants on release 1.3
+(317 s) and the early run on the edited placed database (207 s). The clone
+had no lock folder beside it, so its ``lock`` check found nothing to compare.
+
 Not run here: the burst power (release 1.2's burst configuration was not run
 on release 1.3; the edit adds 16 cells to the configuration unit), and the
 sign-off run with ``--record`` and ``--release``.

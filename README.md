@@ -59,7 +59,7 @@ holds its first sign-off run (run 020), which is not its release run.
 | Coverage of lines and branches | 90% | 100%, 98.7% | 100%, 98.7% | not recorded | 100%, 97.5% | 100%, 97.5% |
 | Planted faults | every serious case of the reviews fails a test | 8 of 8 | 5 of 5 | none listed | 2 of 2 | 3 of 3 |
 | Release sign-off (`--release`) | SIGNOFF PASS, nothing open | 31 checks passed | 32 checks passed | 30 checks passed | 31 checks passed | not run; SIGNOFF FAIL on the record and the rerouted-net bound (30 checks passed) |
-| CI time | aim of 20 minutes | 1,157 s | 1,308 s | 1,366 s (run 014) | 1,615 s | @@CI@@ |
+| CI time | aim of 20 minutes | 1,157 s | 1,308 s | 1,366 s (run 014) | 1,615 s | 1,682 s |
 
 The release notes give the remaining figures of each release (leakage,
 hold cells, port registers, the ECO's frozen check and the power by group).
