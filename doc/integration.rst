@@ -169,17 +169,21 @@ The budgets are the specification's. Minimum delays are 0 ps on all ports.
      - out
      - 530 ps output delay
      - 611 ps from the stream flop
-   * - ``slice_id``, ``scan_in``, ``rst_n``
+   * - ``slice_id``, ``scan_in``
      - in
      - 765 ps input delay
      - 376 ps
+   * - ``rst_n``
+     - in
+     - 765 ps input delay
+     - 1,587 ps to the first synchronizer stage, without clock latency
    * - ``scan_out``
      - out
      - 765 ps output delay
      - 376 ps
 
 The inside figures are the period of 1,176 ps less the outside delay and the
-setup uncertainty of 35 ps. Each input reaches a flop and each output leaves
+setup uncertainty of 35 ps, but for ``rst_n``, whose bound is under Reset. Each input reaches a flop and each output leaves
 one through buffers and inverters alone. In shift mode every port is timed
 against ``scan_clk`` with 4 ns of input and output delay.
 

@@ -214,8 +214,9 @@ holds:
 
 - ``row_valid[i]`` is low in any of cycles *G* + 1 to *G* + 8 (this includes
   an unused grant, in which no beat comes);
-- ``row_start[i]`` is not high exactly in cycle *G* + 1, or ``row_end[i]`` is
-  not high exactly in cycle *G* + 8;
+- ``row_start[i]`` is low in cycle *G* + 1 or high in any of cycles *G* + 2 to
+  *G* + 8, or ``row_end[i]`` is low in cycle *G* + 8 or high in any of cycles
+  *G* + 1 to *G* + 7;
 - the header's ``dest`` differs from ``slice_id``.
 
 A linked cell counts in ``accepted[i]``. A cell, once linked, is delivered
@@ -226,7 +227,8 @@ Egress stream
 
 The egress is a beat stream. A beat moves in every cycle in which ``eg_valid``
 and ``eg_ready`` are both high. While ``eg_valid`` is high and ``eg_ready`` is
-low, ``eg_data``, ``eg_start``, ``eg_end`` and ``eg_class`` hold. ``eg_valid``
+low, ``eg_valid``, ``eg_data``, ``eg_start``, ``eg_end`` and ``eg_class``
+hold. ``eg_valid``
 may be low between the beats of a cell. ``eg_start`` marks beat 0,
 ``eg_end`` beat 7, and ``eg_class`` is high on beat 0 of a reply and low on
 every other beat.
@@ -239,6 +241,11 @@ The read order is:
 - A cell is chosen for reading at most four cells ahead of the cell whose
   beats are at the egress pins, since the egress FIFO holds three cells and
   a choice is made only when it has room for one more.
+- The reader chooses in every cycle *C* in which a queue holds a cell linked
+  in *C* - 3 or earlier, no choice was made in *C* - 7 to *C* - 1, and the
+  FIFO has room for eight more beats, counting beats already chosen. Beat 0
+  of a cell chosen in *C* is presented in *C* + 16 at the earliest, so with
+  the egress idle a cell granted in *G* appears in *G* + 30.
 
 With ``eg_ready`` held high and cells queued, the egress presents a beat in
 every cycle in steady state. This gives 64 bits at 850 MHz, of which 60 bytes
@@ -353,7 +360,9 @@ reply gives each counter and the count as they stood at the start of cycle
      - Cells of input *i* whose beat 0 has been read, control cells included
 
 ``count[i]`` rises with each grant and falls when a cell's read is chosen or
-when the cell is dropped. ``sent[target]`` in a reply therefore equals the
+when the cell is dropped. A fall in cycle *t* (the read choice *C*, or
+*G* + 11 for a dropped cell) governs every allocation from cycle *t* + 2 on,
+as a new cap does. ``sent[target]`` in a reply therefore equals the
 number of cells of that input that leave the egress ahead of the reply.
 ``accepted[i]`` and ``dropped[i]`` count a cell granted in cycle *G* from
 cycle *G* + 12.
