@@ -89,13 +89,14 @@ max = 0
 
 # The ECO routes again the nets whose pins it changes: the outputs of the
 # spare cells that it uses, the nets that those cells now read or no longer
-# read (their tie nets among them) and the nets whose loads moved, 43 in all
+# read (their tie nets among them) and the nets whose loads moved, 109 in all
+# for the cap clamp and the grant register clear
 # (build/metal/layout/touched_nets.txt). The detailed router may move a few
 # neighbours of those nets to make room, on the same layers; the bound allows
-# a tenth more, 47 (run 020 moved 4).
+# a tenth more, 120.
 [[goal]]
 figure = "nets_rerouted"
-max = 47
+max = 120
 
 # release 1.2's power goal over the whole workload run at TT
 [[goal]]

@@ -54,9 +54,17 @@ metal-counters: metal-src
 # unit's changed signals kept as nets, so that the mapping can find them; the
 # same is done to release 1.2's own RTL as the mapping's guide to the old
 # functions. The first is also the resynthesized netlist of the equivalence.
+# The mapping takes the change in two steps, so the RTL with the cap clamp
+# alone (every patch but the grant register clear) is synthesized so too.
 METAL_PLATFORM := $(METAL_BASE)/platform
 METAL_SYNTH_DIR := $(METAL_DIR)/synth
 METAL_GUIDE_DIR := $(METAL_DIR)/guide
+METAL_CLAMP_DIR := $(METAL_DIR)/clamp
+METAL_BASE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("lp/design.json"))["files"]))')
+METAL_CLAMP_SRC := $(METAL_CLAMP_DIR)/src
+METAL_CLAMP_SYNTH_DIR := $(METAL_CLAMP_DIR)/synth
+METAL_CLAMP_PATCHES := $(filter-out eco/metal/reset_grant.patch,$(METAL_PATCHES))
+METAL_CLAMP_RTL := $(patsubst $(METAL_SRC)/%,$(METAL_CLAMP_SRC)/%,$(METAL_RTL))
 METAL_KEPT := value value_ok value_capped set_cap set_every_cap
 METAL_KEEP = sed -E -i 's/^(\s*)logic(\s+(\[[^]]*\]\s*)?($(subst $(space),|,$(METAL_KEPT)));)/\1(* keep *) logic\2/'
 space := $(subst ,, )
@@ -83,12 +91,20 @@ define metal_synthesize
 	cat $(2)/summary.txt
 endef
 
-$(METAL_SYNTH_DIR)/$(DESIGN_TOP).v: $(METAL_PLATFORM)/platform.mk $(METAL_RTL) $(METAL_DESIGN) $(SDC_FILES) $(SYNTH_SCRIPT)
+$(METAL_SYNTH_DIR)/$(DESIGN_TOP).v: $(METAL_PLATFORM)/platform.mk $(METAL_RTL) $(METAL_DESIGN) $(SDC_FILES) $(SYNTH_SCRIPT) eco/metal/metal.mk
 	$(call metal_synthesize,$(METAL_SRC),$(METAL_SYNTH_DIR),$(METAL_RTL))
 
-METAL_BASE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("lp/design.json"))["files"]))')
+# release 1.2's sources with the cap clamp's patches alone
+$(METAL_CLAMP_RTL) &: $(METAL_BASE_RTL) $(METAL_CLAMP_PATCHES)
+	rm -rf $(METAL_CLAMP_SRC)
+	mkdir -p $(METAL_CLAMP_SRC)
+	cp -r $(METAL_BASE)/src/. $(METAL_CLAMP_SRC)/
+	for patch in $(METAL_CLAMP_PATCHES); do patch -s -p1 -d $(METAL_CLAMP_SRC) < $$patch || exit 1; done
 
-$(METAL_GUIDE_DIR)/$(DESIGN_TOP).v: $(METAL_PLATFORM)/platform.mk $(METAL_BASE_RTL) lp/design.json $(SDC_FILES) $(SYNTH_SCRIPT)
+$(METAL_CLAMP_SYNTH_DIR)/$(DESIGN_TOP).v: $(METAL_PLATFORM)/platform.mk $(METAL_CLAMP_RTL) $(SDC_FILES) $(SYNTH_SCRIPT) eco/metal/metal.mk
+	$(call metal_synthesize,$(METAL_CLAMP_SRC),$(METAL_CLAMP_SYNTH_DIR),$(METAL_CLAMP_RTL))
+
+$(METAL_GUIDE_DIR)/$(DESIGN_TOP).v: $(METAL_PLATFORM)/platform.mk $(METAL_BASE_RTL) lp/design.json $(SDC_FILES) $(SYNTH_SCRIPT) eco/metal/metal.mk
 	$(call metal_synthesize,$(METAL_BASE)/src,$(METAL_GUIDE_DIR),$(METAL_BASE_RTL))
 
 # The mapping of the change onto release 1.2's spare cells, from its routed
@@ -98,23 +114,41 @@ METAL_MAP_FROM ?= final
 METAL_MAP_DIR := $(METAL_DIR)/map_$(METAL_MAP_FROM)
 METAL_MAP_NETLIST := $(METAL_BASE_LAYOUT)/$(if $(filter place,$(METAL_MAP_FROM)),3_place,final).v
 METAL_MAP_DEF := $(METAL_BASE_LAYOUT)/$(if $(filter place,$(METAL_MAP_FROM)),3_place,final).def
-# The value bits that the cap and reply cap writes read are replaced by the
-# clamped ones for those loads alone, so that the range check and every other
-# reader stay on the unclamped nets. The set decisions are left to the search.
+# The mapping takes the change in two steps. The cap clamp comes first, from
+# release 1.2's netlist to the clamp's own RTL: the value bits that the cap
+# and reply cap writes read are replaced by the clamped ones for those loads
+# alone, so that the range check and every other reader stay on the
+# unclamped nets, and the set decisions are left to the search. The grant
+# register clear follows, from release 1.2's netlist with the clamp's edit to
+# the whole patched RTL, with the clamp's RTL as the guide: there no
+# substitution may change an endpoint that the clear leaves alone, since the
+# clear's gates share their inputs with other registers of the allocator.
+# The edit written holds both steps.
 METAL_REPLACED := u_config.value=u_config.value_capped@register:u_config/cap[+register:u_config/reply_cap[
-METAL_MAP = python3 eco/metal/map.py --liberty '$(METAL_PLATFORM)/lib/SS/*.lib' \
+METAL_MAP_COMMON = python3 eco/metal/map.py --liberty '$(METAL_PLATFORM)/lib/SS/*.lib' \
 	--before $(METAL_MAP_NETLIST) --before-registers $(METAL_BASE)/synth/registers.tsv \
-	--after $(METAL_SYNTH_DIR)/$(DESIGN_TOP).v --after-registers $(METAL_SYNTH_DIR)/registers.tsv \
+	--def $(METAL_MAP_DEF) --hold scan_en=0 test_mode=0
+METAL_MAP_CLAMP = $(METAL_MAP_COMMON) \
+	--after $(METAL_CLAMP_SYNTH_DIR)/$(DESIGN_TOP).v --after-registers $(METAL_CLAMP_SYNTH_DIR)/registers.tsv \
 	--guide $(METAL_GUIDE_DIR)/$(DESIGN_TOP).v --guide-registers $(METAL_GUIDE_DIR)/registers.tsv \
-	--replace $(foreach item,$(METAL_REPLACED),'$(item)') --def $(METAL_MAP_DEF) --hold scan_en=0 test_mode=0
+	--replace $(foreach item,$(METAL_REPLACED),'$(item)')
+METAL_MAP = $(METAL_MAP_COMMON) --start $(METAL_MAP_DIR)/clamp_edits.tcl --keep-unchanged \
+	--after $(METAL_SYNTH_DIR)/$(DESIGN_TOP).v --after-registers $(METAL_SYNTH_DIR)/registers.tsv \
+	--guide $(METAL_CLAMP_SYNTH_DIR)/$(DESIGN_TOP).v --guide-registers $(METAL_CLAMP_SYNTH_DIR)/registers.tsv
 
 .PHONY: metal-map metal-map-selftest
 
 metal-map: $(METAL_MAP_DIR)/edits.tcl
 
-$(METAL_MAP_DIR)/edits.tcl: eco/metal/map.py eco/cones.py $(METAL_MAP_NETLIST) $(METAL_MAP_DEF) $(METAL_SYNTH_DIR)/$(DESIGN_TOP).v \
-		$(METAL_GUIDE_DIR)/$(DESIGN_TOP).v
+$(METAL_MAP_DIR)/clamp_edits.tcl: eco/metal/map.py eco/cones.py $(METAL_MAP_NETLIST) $(METAL_MAP_DEF) \
+		$(METAL_CLAMP_SYNTH_DIR)/$(DESIGN_TOP).v $(METAL_GUIDE_DIR)/$(DESIGN_TOP).v
 	mkdir -p $(METAL_MAP_DIR)
+	$(METAL_MAP_CLAMP) --out $(METAL_MAP_DIR)/clamp_map.json --tcl $@.new > $(METAL_MAP_DIR)/clamp_map.log \
+		2> $(METAL_MAP_DIR)/clamp_map_time.log || { tail -n 20 $(METAL_MAP_DIR)/clamp_map.log; exit 1; }
+	grep -v "^map: substitution" $(METAL_MAP_DIR)/clamp_map.log | tail -n 30
+	mv $@.new $@
+
+$(METAL_MAP_DIR)/edits.tcl: $(METAL_MAP_DIR)/clamp_edits.tcl $(METAL_SYNTH_DIR)/$(DESIGN_TOP).v
 	$(METAL_MAP) --out $(METAL_MAP_DIR)/map.json --tcl $@.new > $(METAL_MAP_DIR)/map.log 2> $(METAL_MAP_DIR)/map_time.log \
 		|| { tail -n 20 $(METAL_MAP_DIR)/map.log; exit 1; }
 	grep -v "^map: substitution" $(METAL_MAP_DIR)/map.log | tail -n 30
