@@ -123,6 +123,8 @@ METAL_MAP_DEF := $(METAL_BASE_LAYOUT)/$(if $(filter place,$(METAL_MAP_FROM)),3_p
 # the whole patched RTL, with the clamp's RTL as the guide: there no
 # substitution may change an endpoint that the clear leaves alone, since the
 # clear's gates share their inputs with other registers of the allocator.
+# The clear's spare gates read the synchronizer's second stage, far from the
+# allocator, so they read it through spare buffers that stand by its driver.
 # The edit written holds both steps.
 METAL_REPLACED := u_config.value=u_config.value_capped@register:u_config/cap[+register:u_config/reply_cap[
 METAL_MAP_COMMON = python3 eco/metal/map.py --liberty '$(METAL_PLATFORM)/lib/SS/*.lib' \
@@ -132,7 +134,7 @@ METAL_MAP_CLAMP = $(METAL_MAP_COMMON) \
 	--after $(METAL_CLAMP_SYNTH_DIR)/$(DESIGN_TOP).v --after-registers $(METAL_CLAMP_SYNTH_DIR)/registers.tsv \
 	--guide $(METAL_GUIDE_DIR)/$(DESIGN_TOP).v --guide-registers $(METAL_GUIDE_DIR)/registers.tsv \
 	--replace $(foreach item,$(METAL_REPLACED),'$(item)')
-METAL_MAP = $(METAL_MAP_COMMON) --start $(METAL_MAP_DIR)/clamp_edits.tcl --keep-unchanged \
+METAL_MAP = $(METAL_MAP_COMMON) --start $(METAL_MAP_DIR)/clamp_edits.tcl --keep-unchanged --relief-at-driver \
 	--after $(METAL_SYNTH_DIR)/$(DESIGN_TOP).v --after-registers $(METAL_SYNTH_DIR)/registers.tsv \
 	--guide $(METAL_CLAMP_SYNTH_DIR)/$(DESIGN_TOP).v --guide-registers $(METAL_CLAMP_SYNTH_DIR)/registers.tsv
 
