@@ -71,3 +71,21 @@ oqb-lp,setup_slack_ns,0.125264
 oqb-lp,synth_cells,48031
 oqb-lp,timed_endpoints,67689
 oqb-lp,wire_length_um,540753
+oqb-metal,bench_cycles,2918
+oqb-metal,bench_egress_payload_gbps,51.02
+oqb-metal,bench_fill_port_rates,7
+oqb-metal,bench_grant_latency_max,3
+oqb-metal,bench_prefill_fill_port_rates,7
+oqb-metal,cell_area_um2,9392.35
+oqb-metal,core_area_um2,33673.5
+oqb-metal,die_area_um2,35278.9
+oqb-metal,excepted_endpoints,4
+oqb-metal,exceptions,5
+oqb-metal,hold_slack_ns,0.002431
+oqb-metal,max_delays_ns,2.352
+oqb-metal,period_ns,1.176
+oqb-metal,power_mw,42.8805
+oqb-metal,setup_slack_ns,0.046711
+oqb-metal,synth_cells,48197
+oqb-metal,timed_endpoints,67689
+oqb-metal,wire_length_um,542445
