@@ -86,12 +86,16 @@ catches it.
        input 3, granted in cycle 100, is granted again in 107 and its new
        beat 0 meets the old beat 7 in cycle 108.
      - Serious
-     - The internal reset is held for at least twelve cycles. A grant already
-       in the grant register is driven for that cycle and its beats are
-       ignored.
+     - The internal reset is held for at least twelve cycles. The grant
+       register is also cleared while the synchronizer's second stage is
+       low, so no grant is driven from cycle *a* + 2 on (release 1.3;
+       releases 1.0 to 1.2 and 2.0 drive in *a* + 2 a grant already
+       chosen, and its cell is lost).
      - ``+test=reset``: reset in mid-traffic, a one-cycle pulse in a write
-       window, a request in *b* + 13 granted in *b* + 16, a grant driven in
-       *a* + 2 whose cell is lost, counters back to zero. Fault
+       window, a request in *b* + 13 granted in *b* + 16, no grant from
+       *a* + 2 on, a request whose uncontended grant falls in *a* + 2
+       granted in *b* + 16 with its cell delivered, counters back to zero;
+       ``+test=random +seed=2`` resets with a grant due in *a* + 2. Fault
        ``reset_not_held`` fails ``+test=reset`` with a grant during reset.
    * - R7
      - Four facing pairs with 15 um channels need 193.8 um, more than the
@@ -503,7 +507,7 @@ base-layer rule and the proof through concrete values (384, 385, 448, 511,
      - The mapping's proof of every changed endpoint and its loop refusal,
        seen to fail on a looped edit (``make metal-map-selftest``, in CI on the
        placed database); equivalence of the ECO netlist and the electrical
-       check in the sign-off run (run 020).
+       check in the sign-off run (run 021).
    * - M2
      - The directed run never raises a low cap, so neither the fix nor the
        fault of a clock gate left on the old range check shows.
@@ -513,7 +517,7 @@ base-layer rule and the proof through concrete values (384, 385, 448, 511,
        cycle *E* + 2, and each cap is read back by opcode 2.
      - ``+test=control+every_cap+driver_cap``, which catches the planted
        faults ``clamp_truncated`` and ``cap_gate_old_range`` in the faults
-       check (run 020).
+       check (run 021).
    * - M3
      - The base layers were compared with a rebuild of release 1.2, not with
        the masks already made.
@@ -523,7 +527,7 @@ base-layer rule and the proof through concrete values (384, 385, 448, 511,
        XOR compares against that base.
      - ``make metal-base-check``, seen to fail on a base with one cell moved
        by a site (``make metal-base-check-selftest``); ``make metal-xor``
-       (run 020).
+       (run 021).
    * - M4
      - The RTL-to-RTL proof listed the FIFO status bits as different and so
        accepted any change to them, such as status 2 for a counter read with
@@ -532,14 +536,16 @@ base-layer rule and the proof through concrete values (384, 385, 448, 511,
      - Only opcodes 1 and 3 change; the proof holds every register equal
        under the one assumption that no command of opcode 1 or 3 carries a
        value above *P*.
-     - ``make metal-rtl-proof`` in CI, seen to fail on opcode 2's status
-       changed and without the assumption (``make metal-rtl-proof-selftest``);
-       fault ``read_counters_status`` in the faults check (run 020).
+     - ``make metal-rtl-proof`` in CI, against release 1.2 with release 1.3's
+       grant register clear applied, seen to fail on opcode 2's status
+       changed, without the assumption and without the clear
+       (``make metal-rtl-proof-selftest``);
+       fault ``read_counters_status`` in the faults check (run 021).
    * - M5
      - The plan's MUX2 spare does not exist; the layout holds an AO22.
      - Minor
      - The mapping reads the spare kinds and masters from the spare instances.
-     - The mapping's report of the kinds it read (run 020).
+     - The mapping's report of the kinds it read (run 021).
    * - M6
      - The clock-gating budget subtracted the latency to the gate rather than
        the gate and its subtree.
@@ -547,7 +553,7 @@ base-layer rule and the proof through concrete values (384, 385, 448, 511,
      - The budget is the period less the launching register's clock arrival
        minus the gate's clock arrival, with 5% OCV on both.
      - The clock-gating check of ``u_config.u_cap_gate.u_icg`` in the
-       sign-off run's slack and in ``make metal-timing`` (run 020).
+       sign-off run's slack and in ``make metal-timing`` (run 021).
    * - M7
      - CI's mapping on the placed netlist says nothing of the routed edit's
        loads or timing.
@@ -555,4 +561,4 @@ base-layer rule and the proof through concrete values (384, 385, 448, 511,
      - CI checks the logic of the edit alone, and the documents say so; loads
        and timing come from the routed ECO in ``make signoff-metal``.
      - CI steps ``metal-equivalence``, ``metal-map-selftest-placed`` and
-       ``metal-early``; run 020 for the routed edit.
+       ``metal-early``; run 021 for the routed edit.

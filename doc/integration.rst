@@ -203,7 +203,9 @@ path to the first synchronizer stage is bounded to two periods (2,352 ps),
 the 765 ps input delay included, and has no hold check. The block stays in
 reset for at least twelve cycles after the synchronized release, makes no
 grant and takes no beat during reset, and loses any cell granted before it.
-The egress port must discard a cell cut short by reset. The cycle-level
+Releases 1.0 to 1.2 and 2.0 still drive a grant in the first cycle of reset,
+and its cell is lost too (Interface specification, Release 1.3). The egress
+port must discard a cell cut short by reset. The cycle-level
 behaviour is given in the Interface specification (Reset).
 
 Scan
@@ -465,37 +467,46 @@ the tie nets, connects them to the nets that the fix needs and its output to
 the load, and routes those nets again; the spare flop can take a new D and a
 functional clock the same way, and then leaves the scan chain unchanged.
 
-Release 1.3: cap values above the pool size
--------------------------------------------
+Release 1.3: cap values above the pool size, and no grant in reset
+------------------------------------------------------------------
 
-Release 1.3 changes one thing for the chip's driver: a Set cap (opcode 1) or
-Set every cap (opcode 3) with a value above *P* = 384 sets the cap, or every
-cap, to *P* with status 0, and reply beat 2 gives 384 (Interface
-specification, Release 1.3). The driver's value 4095 for an input without
-limit therefore works as intended. Releases 1.0 to 1.2 answer such a command
-with status 2 and keep the old cap, and so does release 2.0, the 1 GHz
-grade, which has no spare cells and keeps the old behaviour: a driver that
-serves both bins must still write 384 on release 2.0. Value 0, values 1 to
-*P*, opcode 2 and the undefined opcodes behave as in release 1.2.
+Release 1.3 changes two things for the chip's driver and ports:
+
+- A Set cap (opcode 1) or Set every cap (opcode 3) with a value above *P* =
+  384 sets the cap, or every cap, to *P* with status 0, and reply beat 2
+  gives 384 (Interface specification, Release 1.3). The driver's value 4095
+  for an input without limit therefore works as intended. Releases 1.0 to
+  1.2 answer such a command with status 2 and keep the old cap, and so does
+  release 2.0, the 1 GHz grade, which has no spare cells and keeps the old
+  behaviour: a driver that serves both bins must still write 384 on release
+  2.0. Value 0, values 1 to *P*, opcode 2 and the undefined opcodes behave as
+  in release 1.2.
+- No grant is driven from the first cycle of reset (*a* + 2) on, so an
+  ingress port keeps a cell that it would otherwise have sent into the
+  reset and sends it after reset (Interface specification, Reset). Releases
+  1.0 to 1.2 and 2.0 still drive in *a* + 2 a grant chosen just before, and
+  its cell is lost.
 
 Release 1.3 is a metal-only fix on release 1.2's masks. Its base layers (every
 layer below M1, and the cells' places and masters) and M8 and M9 equal release
 1.2's, so a chip that holds release 1.2 takes release 1.3's GDS, netlist, SPEF
 and Liberty views, keeps release 1.1's LEF and pin order, and orders new
 masks for the changed layers alone (listed by the GDS comparison of
-``make metal-xor`` on run 020's layout): M2 to M7 and V1 to V6, twelve
+``make metal-xor`` on run 021's layout): M2 to M7 and V1 to V6, twelve
 masks; M1 and every layer below it, V7, M8 and M9 are unchanged. The ports, pins,
 outline, clock tree and scan chains are release 1.2's; no spare flop is used.
 ``make metal-handoff`` writes the views into ``build/metal/handoff``, and the
 Liberty views are committed in ``eco/metal/views``. They carry release 1.0's
 guard band of 0.5 ps again: release 1.2's 1.0 ps covered two reset arcs that
-were optimistic on a layout that release 1.2 later replaced, and on the
-layout that release 1.3 keeps no arc is optimistic at 0.5 ps (run 020). The
-small differences that remain come from the delay calculation of the layout
-tool against OpenSTA on the long, resistive reset nets.
+were optimistic on a layout that release 1.2 later replaced. The small
+differences that remain come from the delay calculation of the layout tool
+against OpenSTA on the long, resistive reset nets.
 
-Spare cells used (run 020's edit, from ``make metal-map``): 16 of the 432
-logic spares, in 7 of the 54 clusters.
+Spare cells used (run 021's edit, from ``make metal-map``): 40 of the 432
+logic spares, in 19 of the 54 clusters. The cap clamp takes the 16 in
+clusters 12 to 21; the grant register clear takes the other 24, in clusters
+17 to 41 around the allocator and one buffer in cluster 24 by the reset
+synchronizer.
 
 .. list-table:: Spare cells used by release 1.3
    :header-rows: 1
@@ -513,17 +524,33 @@ logic spares, in 7 of the 54 clusters.
      - AOI21x1, INVx1, AO22x1
    * - 16
      - INVx1, AO22x1
+   * - 17
+     - AO22x1
    * - 18
      - BUFx2, AO22x1, XOR2x1
    * - 21
      - AO22x1
+   * - 22, 23
+     - AOI21x1 each
+   * - 24
+     - BUFx2
+   * - 27, 39, 41
+     - AO22x1 each
+   * - 28
+     - BUFx2, AO22x1
+   * - 33, 35, 40
+     - BUFx2, AO22x1, NAND2x1, NOR2x1 each
+   * - 34
+     - AO22x1, NAND2x1, NOR2x1
 
-No existing cell is left without a load. The spares left, with the largest
-distance from any point of the core to the nearest one of each kind: AOI21 50
-(39.2 um), BUF 52 (38.7 um), INV 52 (27.5 um), AO22 47 (39.7 um), NAND2 54
-(25.8 um), NOR2 54 (25.8 um), OAI21 54 (25.2 um), XOR2 53 (27.4 um), and the
-54 spare flops and tie cells. The next fix near the configuration unit has
-fewer AO22 and AOI21 cells within reach.
+One existing cell is left without a load: ``u_alloc._2332_``, a NOR2x1 whose
+only load was the D pin of ``gnt_bank_sel[10]``, which now takes its
+function with the clear from a spare gate. The spares left, with the largest
+distance from any point of the core to the nearest one of each kind: AOI21 48
+(39.2 um), BUF 47 (43.1 um), INV 52 (27.5 um), AO22 38 (44.8 um), NAND2 50
+(31.0 um), NOR2 50 (30.7 um), OAI21 54 (25.2 um), XOR2 53 (27.4 um), and the
+54 spare flops and tie cells. The next fix near the configuration unit or the
+allocator has fewer AO22, AOI21 and BUF cells within reach.
 
 Estimates from the SRAM model
 -----------------------------

@@ -9,7 +9,8 @@ gives what is seen at the ports and what the configuration registers hold,
 fully enough to verify the block from its pins. It covers releases 1.0 to
 1.3. Release 1.1 adds opcode 3 of the control cells, release 1.2 has release
 1.1's ports and function, and release 1.3 takes a cap value above the pool
-size as the pool size (see Release 1.1 and Release 1.3).
+size as the pool size and drives no grant in reset (see Release 1.1 and
+Release 1.3).
 
 Cycles are counted in periods of ``clk``. Cycle *n* is the period that begins
 with rising edge *n*. An input is sampled at the rising edge that ends the
@@ -417,9 +418,10 @@ edge after *a* that samples it high. The block is in reset in cycles *a* + 2 to
   entries and cell links) have no reset and are never read before they are
   written. The bank ranking has no reset either, because it is loaded from
   the reset free counts during reset.
-- In cycle *a* + 2 a grant already in the grant register is still driven, and a
-  beat already in the egress stream register is still presented and may be
-  taken. Both are low from cycle *a* + 3.
+- No grant is driven from cycle *a* + 2 on, so a request whose grant would
+  fall in cycle *a* + 2 or later is granted after reset. A beat already in the
+  egress stream register may still be presented and taken in cycle *a* + 2;
+  ``eg_valid`` is low from cycle *a* + 3.
 - Beats on the rows in reset cycles are ignored. A cell granted before the
   reset is neither written, linked nor counted, so it never reaches the egress.
   Since reset lasts at least twelve cycles, its beats end before the first new
@@ -485,8 +487,11 @@ Release 1.3
 -----------
 
 Release 1.2 has the ports and function of release 1.1. Release 1.3 changes
-one thing, the handling of a ``value`` above the pool size by opcodes 1 and
-3. The chip's driver writes 4095, every bit of the field, for an input
+two things. Releases 1.0 to 1.2, and release 2.0, still drive in cycle
+*a* + 2 of a reset a grant chosen in cycle *a* + 1, and the cell of that grant
+is lost; release 1.3 drives no grant from cycle *a* + 2 on (see Reset). The
+other change is the handling of a ``value`` above the pool size by opcodes 1
+and 3. The chip's driver writes 4095, every bit of the field, for an input
 without a limit, and releases 1.0 to 1.2 answer that command with status 2
 and keep the old cap. Release 1.3 takes any ``value`` above *P* as *P*.
 

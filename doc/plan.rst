@@ -274,8 +274,12 @@ register, FIFO entry and input's counters.
 ``rst_n`` passes a two-flop synchronizer in ``oqb_reset_sync``, and a counter
 then holds the internal reset for at least twelve cycles. Twelve cycles cover
 a cell granted just before reset, whose beats end at *G* + 8, before the first
-new grant. Registers that have a reset take it synchronously, so every flop
-maps to a plain flop with a scan twin. SRAM contents are not reset, because
+new grant. The grant register is also cleared while the synchronizer's
+second stage is low, the cycle before the internal reset rises, so that no
+grant is driven from the first cycle of reset on: a grant in that cycle would
+take a cell that the row capture, already in reset, ignores (release 1.3, in
+``eco/metal/reset_grant.patch``). Registers that have a reset take it
+synchronously, so every flop maps to a plain flop with a scan twin. SRAM contents are not reset, because
 the free pool is full after reset.
 
 Registers that hold data or pointers beside a valid bit that is reset have no
@@ -1399,8 +1403,10 @@ Release 1.3: a metal-only fix on release 1.2
 The chip's driver writes a cap value of 4095 to mean an input without limit.
 Releases 1.0 to 1.2 answer that with status 2 and keep the old cap; release
 1.3 takes any value above *P* = 384 as *P* for opcodes 1 and 3, with status
-0, and changes nothing else (Interface specification, Release 1.3). It is
-made on release 1.2's routed database with release 1.2's spare cells, so the
+0. Releases 1.0 to 1.2 also drive a grant in the first cycle of reset, whose
+cell the row capture, already in reset, ignores; release 1.3 clears the
+grant register one cycle earlier (Clocks, reset and modes). Nothing else
+changes (Interface specification, Release 1.3). It is made on release 1.2's routed database with release 1.2's spare cells, so the
 product keeps release 1.2's base masks: no cell is added, removed, moved or
 resized, and only connections change, on M1 to M7. Its patches (RTL, model,
 testbench) stand in ``eco/metal/`` and apply to release 1.2's patched copy
@@ -1408,8 +1414,17 @@ testbench) stand in ``eco/metal/`` and apply to release 1.2's patched copy
 it into ``build/metal``, and ``signoff/oqb_metal.toml`` (``oqb-metal``) signs
 it off with the specification's limits and release 1.2's power goal.
 
-RTL change
-~~~~~~~~~~
+RTL changes
+~~~~~~~~~~~
+
+In ``oqb_reset_sync`` a new output ``rst_grant`` is ``rst`` or the
+synchronizer's second stage low, and in ``oqb_alloc`` it alone resets the
+grant register (``row_gnt``, ``gnt_sel``, ``gnt_valid``, ``gnt_bank_sel``),
+45 flops, in ``eco/metal/reset_grant.patch``. The second stage goes low at
+edge *a* + 1, so the allocation of cycle *a* + 1 is not loaded at *a* + 2;
+every other register still takes ``rst`` from *a* + 2. The allocator's other
+registers (the round-robin pointer and the banks' write windows) still load
+that allocation at *a* + 2 and are reset at *a* + 3, which no port sees.
 
 In ``oqb_config`` the set decisions and status 2 of opcodes 1 and 3 depend on
 ``value != 0`` alone, and the cap and ``reply_cap`` writes take
@@ -1436,13 +1451,17 @@ The mapping
 ~~~~~~~~~~~
 
 ``eco/metal/map.py`` maps the change onto the spare cells and writes the
-connection edits. It simulates release 1.2's routed netlist and release
-1.3's RTL resynthesized as release 1.2's is on 4,096 patterns of register
-states and inputs, and finds the endpoints whose function differs, proving
-every other endpoint equal with a solver (178 of 14,162). Both releases are
-also synthesized with the configuration unit's value field and clamped value
-kept as nets, as guides to release 1.2's copies of ``value`` and to the new
-function of each. The edit then proceeds in three steps:
+connection edits, in two steps: the cap clamp first, and the grant register
+clear on top of the clamp's edit. Each step simulates its starting netlist
+and its target RTL resynthesized as release 1.2's is on 4,096 patterns of
+register states and inputs, and finds the endpoints whose function differs,
+proving every other endpoint equal with a solver: for the clamp, release
+1.2's routed netlist against the RTL with the clamp alone (178 of 14,162
+endpoints differ); for the clear, that netlist with the clamp's edit against
+the whole patched RTL (45 differ, the grant register). The RTLs are also
+synthesized with the configuration unit's value field and clamped value kept
+as nets, as guides to release 1.2's copies of ``value`` and to the new
+function of each. The clamp's edit then proceeds in three steps:
 
 - For each value bit 0 to 8, the loads of release 1.2's copies of that bit
   that reach only cap and ``reply_cap`` registers move to the clamped bit,
@@ -1461,6 +1480,15 @@ function of each. The edit then proceeds in three steps:
   that reaches the most changed endpoints, and feeds the rest through spare
   BUFx2 cells, five gates each, that stand by the net's driver; a spare gate
   with more than six loads drives them through spare buffers too.
+
+The clear's edit is mended one substitution at a time as well, with two
+rules more. A substitution may not change, on any pattern, an endpoint that
+the clear leaves alone, and the loads of a net that reach changed endpoints
+alone are tried as a group: the allocator's gates that fold the reset into
+the grant also feed the round-robin pointer and the write windows, which
+keep release 1.2's function. The clear's gates read the synchronizer's second
+stage, which lies by the reset pin, far from the allocator, so they read it
+through three spare buffers by their loads behind one at the stage's driver.
 
 Patterns come from the solver as well as at random: an eighth are models of
 each changed endpoint's difference, an eighth models of each value bit and
@@ -1503,15 +1531,19 @@ bind first, and the mapping keeps the set decision's new gate on release
 Result
 ~~~~~~
 
-Run 020's edit uses 16 spare cells in 7 clusters near the configuration
-unit: seven AO22x1 as the clamps of bits 0 to 6 (an AND-OR with tied inputs);
-for each of bits 7 and 8 an AOI21x1 with tied inputs that gives ``!over``, a
-second AOI21x1 that gives the clamped bit from release 1.2's inverted copy of
-the bit, and an INVx1 for that copy's loads; two BUFx2 that carry ``over`` to
-the clamps; and one XOR2x1 that gives the zero test as release 1.2's
-``!value_ok`` XOR ``over`` at the two set decisions. No
-existing cell is left without a load. The changed paths meet setup at SS by
-40.7 ps in function (into a cap flop) and by 69.3 ps at the clock gate, and
-hold by 350 ps at SS and 161 ps at FF; the whole block meets setup by 46.7 ps
-and hold by 2.5 ps, as in release 1.2 (Integration notes, Release 1.3, for
+The clamp's edit uses 16 spare cells in 7 clusters near the configuration
+unit, the same as in run 020: seven AO22x1 as the clamps of bits 0 to 6 (an
+AND-OR with tied inputs); for each of bits 7 and 8 an AOI21x1 with tied
+inputs that gives ``!over``, a second AOI21x1 that gives the clamped bit from
+release 1.2's inverted copy of the bit, and an INVx1 for that copy's loads;
+two BUFx2 that carry ``over`` to the clamps; and one XOR2x1 that gives the
+zero test as release 1.2's ``!value_ok`` XOR ``over`` at the two set
+decisions. The clear's edit uses 24 more in 12 clusters: two AOI21x1 that
+take the second stage into the grant term that ``gnt_valid`` and most row
+bits of ``row_gnt`` and ``gnt_sel`` read; one AO22x1 at the D pins of row 0's
+pair, whose own term also feeds the round-robin pointer; for each
+``gnt_bank_sel`` bit an AO22x1, or a NAND2x1 and a NOR2x1, at its D pin; and
+the four BUFx2 that carry the second stage. One existing NOR2x1 is left
+without a load. Run 021 gives the timing of the changed paths and of the
+whole block (Release notes, Release 1.3; Integration notes, Release 1.3, for
 the spares by cluster and the reach of those left).

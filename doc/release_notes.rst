@@ -20,8 +20,9 @@ listed newest first.
    * - 1.3
      - ``oqb-metal``
      - Release 1.2's routed database
-     - Cap values above the pool size taken as the pool size, in metal only
-     - not yet run (first sign-off: run 020)
+     - Cap values above the pool size taken as the pool size, and no grant
+       in reset, in metal only
+     - 021, at b3c680e
    * - 1.2
      - ``oqb-lp``
      - Release 1.1's sources
@@ -53,33 +54,43 @@ any value above the pool size (P = 384) as P, with status 0, for opcode 1
 (Set cap) and opcode 3 (Set every cap). For these two opcodes a value of 0
 still gets status 2 and changes nothing, values 1 to P behave as before, and
 beat 2 of the reply gives the cap after the command, which is 384 for a value
-above P. Opcode 2 and the undefined opcodes behave exactly as in release 1.2,
-and nothing else in the function changes.
+above P. Opcode 2 and the undefined opcodes behave exactly as in release 1.2.
+
+Release 1.3 also drives no grant from the first cycle of reset (cycle
+*a* + 2) on. Releases 1.0 to 1.2 still drive in that cycle a grant chosen in
+the cycle before; the row capture is already in reset, so the port sends
+the cell into the reset and it is lost, against the requirement that no port
+accepts a transfer while the logic behind it is in reset. Release 1.3 clears
+the grant register while the reset synchronizer's second stage is low, so
+the port keeps the cell, requests through the reset and is granted in
+*b* + 16, the first grant after reset. Nothing else in the function changes.
 
 The fix is a metal-only ECO on release 1.2's routed database, so the product
 keeps release 1.2's base masks. No cell is added, removed, moved or resized.
 Only the connections of spare cells and existing pins change, on wires and
-vias of M1 to M7, and M8 and M9 stay as they are. The RTL change lies in the
-configuration unit and adds no register. It changes the next state of the
-144 cap flops and their group's clock gate, the 9 ``reply_cap`` flops and the
-status bits of the egress FIFO entries. The ECO starts from release 1.2 as
+vias of M1 to M7, and M8 and M9 stay as they are. The RTL changes lie in the
+configuration unit, the reset synchronizer and the allocator, and add no
+register. They change the next state of the 144 cap flops and their group's
+clock gate, the 9 ``reply_cap`` flops, the status bits of the egress FIFO
+entries and the 45 flops of the grant register. The ECO starts from release 1.2 as
 signed off, not from a rebuild of it, so the ECO stage stops when the rebuilt
 release 1.2 differs from a committed digest of the signed-off base layers
 and placed instances.
 
 The release is configured in ``signoff/oqb_metal.toml`` and built in
-``build/metal``. Its patches (RTL, model and testbench) stand in
-``eco/metal/`` and are applied by ``make metal-src`` to a copy of release
-1.2's sources. Release 2.0 has no spare cells and keeps the behaviour of
-releases 1.0 to 1.2 for values above P.
+``build/metal``. Its patches (RTL, model and testbench, and the grant
+register clear in ``reset_grant.patch``) stand in ``eco/metal/`` and are
+applied by ``make metal-src`` to a copy of release 1.2's sources. Release
+2.0 has no spare cells and keeps the behaviour of releases 1.0 to 1.2 for
+values above P and in the first cycle of reset.
 
-Release 1.3's first sign-off run (run 020) passed every check but two: the
-record, which its release run's ``--record`` writes, and the bound on
-rerouted nets, set at the 43 nets that the edit changes, which the router's
-moves of four neighbours broke. The bound is now 47, a tenth above the
-changed nets. The release run has not been made.
+Release 1.3's release run is run 021: a clean checkout of fd1a85e with an
+empty ``build/``, ``make signoff-metal SIGNOFF_ARGS=--record``, the Liberty
+views committed from that build (b3c680e, the release commit), and
+``--release`` on the same build (SIGNOFF PASS, 32 checks passed, nothing open). Run 020 signed off
+the cap clamp alone, before the grant register clear.
 
-.. list-table:: Release 1.3 targets (run 020)
+.. list-table:: Release 1.3 targets (run 021)
    :header-rows: 1
 
    * - Target
@@ -87,8 +98,14 @@ changed nets. The release run has not been made.
      - Measured
    * - The specification's limits, at 1,176 ps
      - unchanged
-     - met; setup +46.7 ps at SS, hold +19.4 ps at SS and +2.5 ps at FF
-       (function), setup +4,020.8 ps at SS (shift)
+     - met; setup +46.7 ps at SS, hold +18.4 ps at SS and +2.4 ps at FF
+       (function); setup +1,014.4 ps at SS (shift, ``scan_en`` to
+       ``scan_out``; register paths +4,019.3 ps)
+   * - No grant in reset
+     - ``row_gnt`` low from cycle *a* + 2, the request granted in *b* + 16
+     - the locked testbench's 12 runs pass on the RTL and in gatesim on the
+       synthesized and final netlists; ``random`` seed 2 and
+       ``reset+reset_stream`` fail without the clear
    * - Power over the workload at TT
      - at most 55.4 mW, release 1.2's goal
      - 42.88 mW (release 1.2: 42.89 mW), static IR drop 0.63%
@@ -96,38 +113,43 @@ changed nets. The release run has not been made.
      - 0 each
      - 0 each
    * - ``nets_rerouted``
-     - 47, the 43 changed nets and a tenth more for the router's neighbours
-     - 47
+     - 120, the 108 changed nets and a tenth more for the router's neighbours
+     - 114
    * - GDS against release 1.2's, layer by layer
      - no difference below M1 or on M8 and M9
      - passed; changed M2 to M7 and V1 to V6 only (``make metal-xor``)
-   * - Changed paths, from the command register through the spare cells to
-       the cap, ``reply_cap`` and FIFO status flops and the cap group's clock
-       gate
+   * - Changed paths, through the spare cells to the cap, ``reply_cap``,
+       FIFO status and grant register flops and the cap group's clock gate
      - setup at SS, hold at SS and FF, in both modes
-     - setup +40.7 ps at SS (function), +69.3 ps at the clock gate; hold
-       +350 ps at SS and +161 ps at FF (``make metal-timing``)
+     - setup +40.7 ps at SS (function, into a cap flop), +69.3 ps at the
+       clock gate; hold +145.7 ps at SS and +61.6 ps at FF
+       (``make metal-timing``)
    * - LEF and pin order
      - equal to release 1.1's
      - equal byte for byte
    * - Scan chains
      - equal to release 1.2's, since no spare flop is used
      - equal (frozen clock tree and placement, and the scan shift check)
-   * - RTL against release 1.2's
+   * - RTL against release 1.2's with the grant register clear
      - every register equal, assuming no command of opcode 1 or 3 with a
        value above P
-     - proved, 13,044 registers paired (``make metal-rtl-proof``); fails on
-       opcode 2's status changed and without the assumption
+     - proved (``make metal-rtl-proof``); fails against release 1.2 without
+       the clear at the grant register, on opcode 2's status changed and
+       without the assumption
    * - ECO netlist
      - equivalent to the patched RTL and to its synthesized netlist
-     - ``equiv`` and ``rtl`` passed
+     - ``equiv`` and ``rtl`` passed, 13,095 registers
 
-The edit uses 16 spare cells in 7 clusters (12, 13, 14, 15, 16, 18 and 21):
-seven AO22x1, four AOI21x1, two INVx1, two BUFx2 and one XOR2x1; the
-Integration notes list them by cluster with the reach of the spares left.
-Mutant 104, which release 1.2's and 1.3's testbenches leave alive, is proved
-equivalent at the block's pins (``make mutant-104-proof``), so it cannot be
-caught by a better test.
+The edit uses 40 spare cells in 19 clusters: 16 for the clamp in clusters
+12 to 21 (seven AO22x1, four AOI21x1, two INVx1, two BUFx2 and one XOR2x1),
+and 24 for the clear (nine AO22x1, five BUFx2, two AOI21x1, four NAND2x1 and
+four NOR2x1); the Integration notes list them by cluster with the reach of
+the spares left. One existing NOR2x1 is left without a load. Mutant 104,
+which release 1.2's and 1.3's testbenches leave alive, is proved equivalent
+at the block's pins (``make mutant-104-proof``), so it cannot be caught by a
+better test. Mutant 3 (the clear's ``rst`` term stuck at 0) survives too; it
+is taken as equivalent in function, since no grant can be chosen while the
+internal reset is high, but that has no proof of its own.
 
 Release 1.2: the power revision
 -------------------------------
@@ -402,6 +424,14 @@ Runs
 Known limits
 ~~~~~~~~~~~~
 
+- Release 1.2 drives a grant in the first cycle of reset (cycle *a* + 2),
+  and the cell of that grant is lost, against the requirement that no port
+  accepts a transfer while the logic behind it is in reset. Its masks are
+  not made again, so it keeps this fault; release 1.3 carries the mend. On
+  its RTL and netlists the testbench's runs ``random`` with seed 2 and
+  ``reset+reset_stream`` fail, so coverage and mutants are not measured
+  and the fault ``free_gate_without_reset`` is no longer caught by its reset
+  run; ``tb/pending`` lists each of these with its figure.
 - The mutants check leaves mutant 104 alive. It holds bit 3 of
   ``expect_beats[11]`` in the row capture at 1, which keeps row 11's capture
   window open. Mutants 9, 100 and 102 survive as in release 1.1, and 9 is the
@@ -625,6 +655,13 @@ Runs
 Known limits
 ~~~~~~~~~~~~
 
+- Release 2.0 drives a grant in the first cycle of reset (cycle *a* + 2),
+  and the cell of that grant is lost, against the requirement that no port
+  accepts a transfer while the logic behind it is in reset. Its masks are
+  not made again, so it keeps this fault; release 1.3 carries the mend. On
+  its RTL and netlists the testbench's runs ``random`` with seed 2 and
+  ``reset+reset_stream`` fail, so coverage and mutants are not measured;
+  ``tb/pending`` lists each of these with its figure.
 - Placement's sizing gave the grade 50 LVT scan flops, against its own Vt
   plan.
 - The grade meets setup at SS by 2.6 ps, on the row inputs, whose hold the
@@ -844,6 +881,13 @@ Runs
 Known limits
 ~~~~~~~~~~~~
 
+- Release 1.1 drives a grant in the first cycle of reset (cycle *a* + 2),
+  and the cell of that grant is lost, against the requirement that no port
+  accepts a transfer while the logic behind it is in reset. Its masks are
+  not made again, so it keeps this fault; release 1.3 carries the mend. On
+  its RTL and netlists the testbench's runs ``random`` with seed 2 and
+  ``reset+reset_stream`` fail, so coverage and mutants are not measured;
+  ``tb/pending`` lists each of these with its figure.
 - The worst setup path at SS ends at the cap registers, through the new
   command decode (an OR4 with 26 loads), at +80.7 ps against release 1.0's
   +88.1 ps. The ECO made no timing repair.
@@ -1002,6 +1046,14 @@ Runs
 Known limits
 ~~~~~~~~~~~~
 
+- Release 1.0 drives a grant in the first cycle of reset (cycle *a* + 2),
+  and the cell of that grant is lost, against the requirement that no port
+  accepts a transfer while the logic behind it is in reset. Its masks are
+  not made again, so it keeps this fault; release 1.3 carries the mend. On
+  its RTL and netlists the testbench's runs ``random`` with seed 2 and
+  ``reset+reset_stream`` fail, so coverage and mutants are not measured
+  and the fault ``reset_not_held`` is no longer caught by its reset run;
+  ``tb/pending`` lists each of these with its figure.
 - The SRAM macro has a typical timing view only, so every path through it is
   an estimate with a 10% derate. It has no layout, so the GDS holds it as an
   empty cell and DRC and LVS take it as a black box. Its power is the

@@ -198,3 +198,12 @@ that touch the SRAM rest on its typical-only timing view and are estimates.
      - 0
      - 0
      - 9,392
+   * - :doc:`021 <021_release_1_3>`
+     - fd1a85e, views b3c680e
+     - Release 1.3's release run: the cap clamp and the grant register clear in metal, 40 spare cells; --record SIGNOFF FAIL on the Liberty views alone (30 passed), then --release SIGNOFF PASS, 32 checks passed, nothing open; 42.88 mW
+     - +46.7
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 9,392

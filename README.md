@@ -10,8 +10,10 @@ egress column.
 
 ![Routed layout of release 1.2: twelve banks in two rows, row capture along the top edge, egress at the bottom, spare cells in red](doc/images/layout_1_2.png)
 
-The picture shows release 1.2, the current 850 MHz product, from the routed
-layout of run 019. It is drawn by `make readme-picture` with the cells
+The picture shows release 1.2 from the routed layout of run 019. Release
+1.3, the current 850 MHz product, keeps its cells and places, and the same
+drawing of release 1.3's layout in run 021 (`make metal-gds`) is equal to it
+byte for byte. It is drawn by `make readme-picture` with the cells
 coloured by the unit that they belong to. Repair buffers are drawn under the
 units, so pink shows only where no unit's cells lie.
 
@@ -19,12 +21,13 @@ Release 1.0 is the block as specified. Release 1.1 adds control opcode 3
 (Set every cap) as a functional ECO on release 1.0's routed database.
 Release 2.0 closes release 1.1's function again as a new layout at 1 GHz for
 the chip's faster bin. Release 1.2 respins the 850 MHz product for lower
-power and adds spare cells for later fixes in metal. These four releases are
-signed off, and each ended its release run in SIGNOFF PASS with nothing
-open. Release 1.3 takes cap values above the pool size as the pool size, by a
-metal-only ECO on release 1.2's masks; its first sign-off passed every check
-but its record and a bound on rerouted nets (run 020), and its release run is
-open. The
+power and adds spare cells for later fixes in metal. These four releases
+ended their release runs in SIGNOFF PASS with nothing open, but they drive a
+grant in the first cycle of reset whose cell is lost, which the testbench
+now bars: their masks are not made again, so they keep that fault, listed
+in `tb/pending`. Release 1.3, the product now delivered, takes cap values
+above the pool size as the pool size and drives no grant in reset, by a
+metal-only ECO on release 1.2's masks (its release run 021 ended in SIGNOFF PASS with nothing open). The
 [release notes](doc/release_notes.rst) give each release's changes, targets,
 runs and hand-off.
 
@@ -32,21 +35,25 @@ runs and hand-off.
 
 Each column holds the figures of that release's release run, unless a cell
 names another run. Releases 1.0 and 1.1 were signed off again in run 016 on
-release 2.0's commit, with every recorded figure equal. Release 1.3's column
-holds its first sign-off run (run 020), which is not its release run.
+release 2.0's commit, with every recorded figure equal. Releases 1.0, 1.1,
+2.0 and 1.2 were signed off against the testbench as it stood before it
+barred a grant in reset; their runs that fail with it are listed in
+`tb/pending`, and their mutant and coverage figures cannot be measured again
+until then.
 
-| Target | Specification | 1.0, run 010 | 1.1, run 011 | 2.0, run 015 | 1.2, run 019 | 1.3, run 020 |
+| Target | Specification | 1.0, run 010 | 1.1, run 011 | 2.0, run 015 | 1.2, run 019 | 1.3, run 021 |
 | --- | --- | --- | --- | --- | --- | --- |
 | Core clock period | 1,176 ps (850 MHz), 1,000 ps for release 2.0 | 1,176 ps | 1,176 ps | 1,000 ps | 1,176 ps | 1,176 ps |
 | Setup at SS (0.63 V, 100 C), function | met, 35 ps uncertainty, 5% OCV | +88.1 ps | +80.7 ps | +2.6 ps | +125.3 ps | +46.7 ps |
-| Setup at SS, shift | met | +4,562.5 ps (run 016) | +4,561.5 ps (run 016) | +1,149.8 ps | +1,014.6 ps | +4,020.8 ps |
-| Hold at SS and FF, function | met, 8 ps uncertainty | +19.8 and +7.0 ps | +20.0 and +8.5 ps | +23.9 and +3.6 ps | +15.6 and +2.5 ps | +19.4 and +2.5 ps |
-| Hold at FF, shift | met | +7.1 ps | +9.4 ps | +4.4 ps | +2.5 ps | +2.5 ps |
+| Setup at SS, shift | met | +4,562.5 ps (run 016) | +4,561.5 ps (run 016) | +1,149.8 ps | +1,014.6 ps | +1,014.4 ps |
+| Hold at SS and FF, function | met, 8 ps uncertainty | +19.8 and +7.0 ps | +20.0 and +8.5 ps | +23.9 and +3.6 ps | +15.6 and +2.5 ps | +18.4 and +2.4 ps |
+| Hold at FF, shift | met | +7.1 ps | +9.4 ps | +4.4 ps | +2.5 ps | +2.4 ps |
 | Port budgets | 765 ps on rows and grants, 530 ps on the egress outputs, 470 ps on `eg_ready` | met | met | met | met | met |
 | Request pin to grant pin | at most 4 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles |
+| Grant in reset | none, since no port accepts a transfer while in reset | a grant in cycle a + 2, its cell lost (`tb/pending`) | a grant in cycle a + 2, its cell lost (`tb/pending`) | a grant in cycle a + 2, its cell lost (`tb/pending`) | a grant in cycle a + 2, its cell lost (`tb/pending`) | none |
 | Egress payload rate | at least 50 Gb/s | 51.02 Gb/s | 51.02 Gb/s | 60 Gb/s | 51.02 Gb/s | 51.02 Gb/s |
 | Fill rate, from empty and after a one-input prefill | seven port rates | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 |
-| Size, with the 12 banks | about 48,000 cells, 8 to 12 banks | 48,134 cells | 47,991 cells | 48,090 cells | 48,043 cells and 594 spare cells | release 1.2's cells, 16 spare cells used |
+| Size, with the 12 banks | about 48,000 cells, 8 to 12 banks | 48,134 cells | 47,991 cells | 48,090 cells | 48,043 cells and 594 spare cells | release 1.2's cells, 40 spare cells used |
 | Outline | 3:2 rectangle, 50% starting utilization | 230.04 x 153.36 um, 49.95% | release 1.0's | release 1.0's | release 1.0's | release 1.0's |
 | Signal layers | M1 to M7, M8 and M9 for power only | no signal above M7 | no signal above M7 | no signal above M7 | no signal above M7 | no signal above M7, M8 and M9 unchanged |
 | Power over the workload at TT | reported, and at most 55.4 mW from release 1.2 on | 73.88 mW | 73.90 mW | 80.32 mW | 42.89 mW | 42.88 mW |
@@ -54,12 +61,12 @@ holds its first sign-off run (run 020), which is not its release run.
 | Static IR drop | at most 2% per rail, 2.5 mW per SRAM | 0.94% | 0.94%, and 1.28% over the burst (run 017) | 1.13% | 0.63%, and 1.20% over the burst | 0.63% |
 | Threshold voltages | no SLVT, RVT at least 30% of instances | no SLVT, RVT 99.8% | no SLVT, RVT 99.7% | no SLVT, RVT 92.3% | no SLVT, RVT 95.6% | release 1.2's cells |
 | Scan | eight chains within 10% | eight of 1,629 flops | eight of 1,629 flops | eight of 1,629 flops | eight of 1,635 or 1,636 flops | release 1.2's chains |
-| Spare cells | from release 1.2 on, about 1%, every point within about 20 um | none | none | none | 594 in 54 clusters, every point within 18.0 um | 16 used in 7 clusters, 578 left |
-| Mutants caught, all and in control logic | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 18 of 20 | 29 of 30, 15 of 20 | 29 of 30, 17 of 20 |
+| Spare cells | from release 1.2 on, about 1%, every point within about 20 um | none | none | none | 594 in 54 clusters, every point within 18.0 um | 40 used in 19 clusters, 554 left |
+| Mutants caught, all and in control logic | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 18 of 20 | 29 of 30, 15 of 20 | 28 of 30, 15 of 20 (17 with the counter testbench) |
 | Coverage of lines and branches | 90% | 100%, 98.7% | 100%, 98.7% | not recorded | 100%, 97.5% | 100%, 97.5% |
 | Planted faults | every serious case of the reviews fails a test | 8 of 8 | 5 of 5 | none listed | 2 of 2 | 3 of 3 |
-| Release sign-off (`--release`) | SIGNOFF PASS, nothing open | 31 checks passed | 32 checks passed | 30 checks passed | 31 checks passed | not run; SIGNOFF FAIL on the record and the rerouted-net bound (30 checks passed) |
-| CI time | aim of 20 minutes | 1,157 s | 1,308 s | 1,366 s (run 014) | 1,615 s | 1,682 s |
+| Release sign-off (`--release`) | SIGNOFF PASS, nothing open | 31 checks passed | 32 checks passed | 30 checks passed | 31 checks passed | 32 checks passed |
+| CI time | aim of 20 minutes | 1,157 s | 1,308 s | 1,366 s (run 014) | 1,615 s | 1,837 s |
 
 The release notes give the remaining figures of each release (leakage,
 hold cells, port registers, the ECO's frozen check and the power by group).
@@ -127,7 +134,7 @@ to a larger disk.
 | `make power-breakdown` | Power by group and unit from a sign-off run's power check (`power-trace` for enable duties, `power-burst` for the burst) |
 | `make metal-layout`, `make metal-timing` | Release 1.3's mapping and ECO stage on release 1.2's rebuilt database, and its changed paths' timing |
 | `make metal-xor` | Release 1.3's GDS against release 1.2's, layer by layer |
-| `make metal-rtl-proof` | Release 1.3's RTL against release 1.2's under the one assumption on opcodes 1 and 3 |
+| `make metal-rtl-proof` | Release 1.3's RTL against release 1.2's with the grant register clear, under the one assumption on opcodes 1 and 3 |
 | `make mutant-104-proof` | Mutant 104 proved equivalent at the row capture's read cycles |
 | `make signoff-grade`, `make signoff-lp`, `make signoff-metal` | One release alone: its flow, views, sign-off and own checks |
 
@@ -154,14 +161,13 @@ release. The [Integration notes](doc/integration.rst) describe each view.
 
 ## Open items
 
-Nothing is listed in `signoff/pending`, and there is no `tb/pending`, since
-the testbench has been locked from release 2.0 on with a pending list of its
-own that the project does not copy. Release 1.3 is not signed off: its
-first sign-off run (run 020) failed the record, which only its release run's
-`--record` writes, and a bound of 43 rerouted nets that the router's four
-moved neighbours broke (the bound is now 47), and its release run has not
-been made. These limits stand, and the release notes give their figures and
-causes:
+`tb/pending` is the project's one list of open items. It holds the runs
+that fail on releases 1.0, 1.1, 2.0 and 1.2 since the locked testbench bars
+a grant in the first cycle of reset: those releases drive one, and its cell
+is lost. Their masks are not made again, so they keep the fault, and their
+whole sign-off runs were not made again against that testbench; a chip that
+needs the fix takes release 1.3. Release 1.3 is signed off (run 021), with nothing open. These limits stand,
+and the release notes give their figures and causes:
 
 - Every release: the SRAM macro has a typical timing view only, so paths
   through it are estimates with a 10% derate. It has no layout, so DRC and
@@ -173,12 +179,23 @@ causes:
 - Releases 1.2 and 1.3: mutant 104 survives, with mutants 9, 100 and 102.
   It is equivalent at the block's pins (`make mutant-104-proof`), so no
   testbench can catch it.
+- Release 1.3: mutant 3, the grant register clear's `rst` term stuck at 0,
+  survives. No grant can be chosen while the internal reset is high, so it
+  is taken as equivalent in function, but that argument has no proof or test
+  of its own.
 - Release 1.3: the mapping's search is a heuristic with restarts on the
   solver's counterexamples; its result is proved, but the spares it picks
   can change with the netlist it starts from (the placed and routed
-  databases give different edits).
+  databases give different edits). Both changes mapped in one step gave no
+  proved edit in eight tries, so the grant register clear is mapped on top
+  of the cap clamp's edit.
+- Release 1.3: the clear leaves one existing NOR2x1 without a load, and its
+  spares use 9 of the AO22 cells and 5 of the BUF cells around the
+  allocator, so the next fix there has fewer within reach.
 - Release 1.3: the burst power was not measured; CI's early run on the
   edited placed database stands in for release 1.2's own early run.
+- CI takes 1,837 s, above the aim of 20 minutes; release 1.3's two mapping
+  steps on the placed database take 14 minutes of it.
 - Release 1.2: the fault of a gate enable without its reset is caught by the
   reset run and the RTL proof, not by the four-state reset check.
 - Release 1.2: the Liberty views carry a guard band of 1.0 ps for two shift
