@@ -113,7 +113,8 @@ the cap clamp alone, before the grant register clear.
      - 0 each
      - 0 each
    * - ``nets_rerouted``
-     - 120, the 108 changed nets and a tenth more for the router's neighbours
+     - 120: 109 changed nets of the first two-step edit and a tenth more for
+       the router's neighbours (the final edit changes 108)
      - 114
    * - GDS against release 1.2's, layer by layer
      - no difference below M1 or on M8 and M9

@@ -177,7 +177,9 @@ against 320 ps.
 ``[frozen]`` against release 1.2's final database: ports, pins, pin order,
 outline, clock tree, placement, base layers, V7, M8, V8 and M9 unchanged; 0
 cells added, removed, moved or resized; 114 nets rerouted against the bound
-of 120 (108 changed nets and a tenth more). Equivalence of the ECO netlist
+of 120, which was set from the 109 changed nets of the first two-step edit
+and a tenth more (the final edit changes 108, and the configuration's
+comment still gives 109). Equivalence of the ECO netlist
 with the resynthesized RTL and with the RTL: 13,095 registers' next states,
 84 outputs and 900 macro inputs proved. Faults: ``clamp_truncated``,
 ``cap_gate_old_range`` and ``read_counters_status`` each caught by
